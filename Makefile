@@ -47,6 +47,22 @@ gds-top: route-top gds-part
 check-floorplan-top: place-top
 	$(LEVEL_MAKE) LEVEL=zsd_top check-floorplan
 
+# HAND-OFF
+# Each level's GDS, abstract, timing views, netlist, SPEF and SDC files, with
+# a MANIFEST, under build/handoff/LEVEL/.
+.PHONY: handoff handoff-part handoff-top handoff-faults
+
+handoff: handoff-part handoff-top
+
+handoff-part: gds-part
+	$(LEVEL_MAKE) LEVEL=zsd_part handoff
+
+handoff-top: gds-top
+	$(LEVEL_MAKE) LEVEL=zsd_top handoff
+
+handoff-faults: route-part
+	$(LEVEL_MAKE) LEVEL=zsd_part handoff-faults
+
 # CI
 ci-flow:
 	$(LEVEL_MAKE) LEVEL=zsd_part ci
@@ -100,7 +116,7 @@ TOP_SPEF ?= build/zsd_top/final.spef
 FLAT_RUN = $(FLAT)/$(FLAT_DESIGN)
 FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-faults tm2-spacing tm2-spacing-faults
+.PHONY: flat-timing flat-timing-faults clock-arrival-faults tm2-spacing tm2-spacing-faults
 
 flat-timing:
 	rm -rf $(FLAT_RUN) && mkdir -p $(FLAT_RUN)/in
@@ -140,6 +156,32 @@ flat-timing-faults:
 	grep '^FLAT FAIL: .*unannotated' $(FLAT)/faults/run.log
 	@echo "flat-timing-faults: failed as expected"
 
+# The clock nets of u_part3's rd_data registers get 10,000 times their wire
+# resistance. The window limit is raised to 3 ns for this run so that only
+# u_part3 and the whole set can break it, and a clock slew limit of 5 ns is
+# set so that only the slowed nets break that.
+CLOCK_FAULTS = $(FLAT)/clock_faults
+
+clock-arrival-faults:
+	rm -rf $(CLOCK_FAULTS) && mkdir -p $(CLOCK_FAULTS)
+	cp $(PART_NETLIST) $(CLOCK_FAULTS)/zsd_part.v
+	cp $(PART_SPEF) $(CLOCK_FAULTS)/zsd_part.spef
+	cp $(TOP_NETLIST) $(CLOCK_FAULTS)/zsd_top.v
+	cp $(TOP_SPEF) $(CLOCK_FAULTS)/zsd_top.spef
+	python3 tests/cases/slow_clock_net.py $(CLOCK_FAULTS)/zsd_part.v $(CLOCK_FAULTS)/zsd_part.spef \
+	  $(CLOCK_FAULTS)/zsd_part_slow_clock.spef --registers 'u_bank_port\.rd_data\[\d+\]' --factor 10000
+	if FLAT_DESIGN=zsd_top FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(CLOCK_FAULTS)/func/slow FLAT_PORT_WINDOW=3.0 FLAT_CLOCK_SLEW=5.0 \
+	  FLAT_PART_NETLIST=$(CLOCK_FAULTS)/zsd_part.v FLAT_PART_SPEF=$(CLOCK_FAULTS)/zsd_part.spef \
+	  FLAT_SPEF_u_part3=$(CLOCK_FAULTS)/zsd_part_slow_clock.spef \
+	  FLAT_TOP_NETLIST=$(CLOCK_FAULTS)/zsd_top.v FLAT_TOP_SPEF=$(CLOCK_FAULTS)/zsd_top.spef \
+	  $(FLAT_STA) >$(CLOCK_FAULTS)/run.log 2>&1; then \
+	  echo "clock-arrival-faults: the slow clock nets passed unnoticed"; exit 1; fi
+	grep '^FLAT FAIL: port_window of u_part3 is' $(CLOCK_FAULTS)/run.log
+	grep '^FLAT FAIL: .* clock pins have a slew over 5.0 ns .* at u_part3/' $(CLOCK_FAULTS)/run.log
+	if grep '^FLAT FAIL: port_window of u_part[012] ' $(CLOCK_FAULTS)/run.log; then \
+	  echo "clock-arrival-faults: partitions without the fault broke the window"; exit 1; fi
+	@echo "clock-arrival-faults: failed as expected"
+
 # TOPMETAL2 SPACING
 # The top's final GDS, or a DEF written from a copy of any of its databases
 # (make tm2-spacing TM2_ODB=build/zsd_top/12_global_route.odb).
@@ -170,3 +212,28 @@ tm2-spacing-faults:
 	cat $(FLAT)/tm2_faults/run.log
 	grep -q '^TM2 FAIL: 1 TM2.bR violations' $(FLAT)/tm2_faults/run.log
 	@echo "tm2-spacing-faults: failed as expected"
+
+# SIGN-OFF
+# Both levels from the committed sources, then the sign-off command on each
+# level (the partition first, since the top's run reads its verdict) and the
+# project's own checks on the final layouts. The sign-off runs end in OPEN
+# while pending rows remain, and make stops only on FAIL.
+SIGNOFF_THREADS ?= 4
+
+.PHONY: signoff signoff-part signoff-top own-checks
+
+signoff-part: gds-part abstract-part
+	signoff run signoff/zsd_part.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: gds-top signoff-part
+	signoff run signoff/zsd_top.toml -j $(SIGNOFF_THREADS)
+
+own-checks: gds-top
+	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-top check-floorplan-faults
+	$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-faults
+	$(MAKE) --no-print-directory four-state four-state-faults
+	$(MAKE) --no-print-directory flat-timing flat-timing-faults clock-arrival-faults
+	$(MAKE) --no-print-directory tm2-spacing tm2-spacing-faults
+	$(MAKE) --no-print-directory handoff-faults
+
+signoff: signoff-top own-checks handoff

@@ -105,13 +105,29 @@ if {$mode eq "shift"} {
 
 # SCAN
 # Outside shift scan_out follows the last register of its chain. Nothing
-# samples it then, but it keeps the budget of the output stream.
+# samples it then, but it keeps the budget of the output stream, or of the
+# AHB-Lite bus for the fabric chain, which the stitch puts last (scan_out[29]).
+set fabric_scan_out [get_ports {scan_out[29]}]
+set core_scan_out {}
+foreach port [get_ports {scan_out[*]}] {
+    if {[get_name $port] ne "scan_out\[29\]" && [get_name $port] ne "scan_out[29]"} {
+        lappend core_scan_out $port
+    }
+}
 if {$mode eq "flow"} {
     port_budget input scan_clk 20.0 [get_ports {test_mode scan_en scan_in[*]}]
     port_budget output scan_clk 20.0 [get_ports {scan_out[*]}]
+
+    # The flow also gets the functional budgets of scan_out, so that hold
+    # buffers for shift do not go on it at the cost of func setup.
+    set_output_delay {*}$::reference(core_clk) -max 4.2 -add_delay $core_scan_out
+    set_output_delay {*}$::reference(core_clk) -min 0.0 -add_delay $core_scan_out
+    set_output_delay {*}$::reference(fab_clk) -max 12.5 -add_delay $fabric_scan_out
+    set_output_delay {*}$::reference(fab_clk) -min 0.0 -add_delay $fabric_scan_out
 }
 if {$mode in {func bist}} {
-    port_budget output core_clk 4.2 [get_ports {scan_out[*]}]
+    port_budget output core_clk 4.2 $core_scan_out
+    port_budget output fab_clk 12.5 $fabric_scan_out
 }
 
 # RESETS

@@ -583,6 +583,8 @@ shift a pattern.
   in capture.
 - In ``test_mode`` the reset synchronizers are bypassed and the root muxes select
   ``scan_clk``.
+- A synchronizer's first stage is stitched directly in front of its second stage,
+  so no chain ends on a first stage and its output feeds nothing new.
 - The SRAMs are not in the chains. Their read data registers are scan flops, so
   the only scan mux on the read path is inside the register.
 
@@ -693,7 +695,7 @@ core of about 1,127,000 um2. The flow therefore sizes the outline from the cells
      - 476 um
    * - Band strip for top logic
      - 63 um
-     - 6 rows (22.7 um) over 4,086 um
+     - 8 rows (30.2 um) over 4,086 um
 
 The die height follows from the partition height and the notch at a fifth of the
 height (0.8 H = 893 + 7.8 + 10, so H = 1,138 um), and the width is 5 H. The top's
@@ -885,6 +887,20 @@ Top-level ports
      - 20 ns
      - 20 ns
      - ``shift``
+   * - ``scan_out[29:0]`` but bit 29
+     - ``core_clk``
+     - 
+     - 4.2 ns
+     - ``func``, ``bist``
+   * - ``scan_out[29]``
+     - ``fab_clk``
+     - 
+     - 12.5 ns
+     - ``func``, ``bist``
+
+Outside shift each ``scan_out`` bit follows the last register of its chain. Nothing
+samples it then, but it keeps a budget on that register's clock. The stitch numbers
+the top's chains by clock, so the fabric chain is always the last one, bit 29.
 
 ``fab_rst_n`` gets the AHB-Lite input delay because it clears the AHB-facing
 registers directly. Recovery and removal on those registers are checked at both
@@ -912,28 +928,28 @@ top), ``test_mode`` (static in each mode) and ``rst_n`` (recovery and removal on
      - Top share of the period
    * - ``adc_*``
      - none, top-level input (3.3 ns)
-     - to be filled from ``constraints/``
+     - 60% (5.00 ns)
    * - ``trig_accept``
      - ``trig_unit`` accept register
-     - to be filled from ``constraints/``
+     - 45% (3.75 ns)
    * - ``room``
      - ``trig_unit`` ``trig_ready`` register
-     - to be filled from ``constraints/``
+     - 55% (4.58 ns)
    * - ``rd_valid``, ``rd_addr``, ``rel_ptr``
      - packer request and pointer registers
-     - to be filled from ``constraints/``
+     - 45% (3.75 ns)
    * - ``rd_data``, ``wr_ptr``
      - return and pointer registers in the band strip
-     - to be filled from ``constraints/``
+     - 55% (4.58 ns)
    * - ``cfg_*`` in, ``cfg_rdata``
      - ``cfg_`` pipeline registers in the band strip
-     - to be filled from ``constraints/``
+     - 45% in (3.75 ns), 55% out (4.58 ns)
    * - ``bist_start``, ``bist_done``, ``bist_fail``
      - ``bist_seq`` registers
-     - to be filled from ``constraints/``
+     - 45% in (3.75 ns), 55% out (4.58 ns)
    * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
      - top-level ports (20 ns)
-     - to be filled from ``constraints/``
+     - 60% of the scan period (24 ns)
 
 Flat timing
 ~~~~~~~~~~~
@@ -942,3 +958,27 @@ Flat timing across both levels, in ``func``, ``bist`` and ``shift`` at the slow 
 fast corners, is the project's STA script on the final netlists with each
 level's extracted parasitics. Before routing, placed timing at the slow corner must
 be no worse than -0.42 ns (5% of the core period).
+
+Clock arrival across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's core tree feeds each partition's ``clk`` early, so that the partition's
+registers lead the mean arrival at the top's registers by about 0.6 ns at slow.
+The ADC beats, which have no top register, get their hold margin from that lead.
+The registers at both ends of every partition-port path, and the packer's read
+registers, must arrive within the limits below at every corner. The flat-timing
+run measures them, together with the insertion delay of each register group and
+the worst clock-pin slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Registers
+     - Arrival window
+   * - ``func``, ``bist``
+     - both ends of the partition-port paths and the packer's read registers, both levels
+     - 1.0 ns (the 0.6 ns lead and 0.4 ns of spread)
+   * - ``shift``
+     - every scan register of both levels, core and fabric trees
+     - 1.2 ns (the setup uncertainty of ``scan_clk``)

@@ -11,6 +11,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TMPDIR ?= /tmp
+# Capacitance factors of the slow and fast corners against the extraction
+# (sign-off's maximum and minimum RC), used by every stage's estimates and by
+# the final SPEF files.
+export RC_CAP_SCALE ?= slow 1.12 fast 0.88
 
 DESIGN_CONFIG := $(abspath flow/$(LEVEL)/config.mk)
 include $(DESIGN_CONFIG)
@@ -37,7 +41,7 @@ endef
 
 # Stages that read a database with a clock tree, whose SDC then measures the
 # port budgets from propagated clocks.
-TREE_STAGES = 12_global_route 13_detail_route 14_fill
+TREE_STAGES = 12_global_route 13_detail_route 13_eco 14_fill
 
 # One OpenROAD stage: previous database in, own database and log out.
 define openroad_stage
@@ -70,11 +74,11 @@ $(BUILD)/1_synth.odb: $(VERILOG_FILES) $(SDC_FILE) $(LIB_FILES) $(ADDITIONAL_LEF
 	@grep -E 'Chip area|cells$$' $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt | tail -n 3
 
 # FLOORPLAN TO PLACEMENT
-$(eval $(call settings_stamp,2_floorplan,DIE_WIDTH DIE_HEIGHT CORE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  PART_LEFT PART_CHANNEL STRIP_ROWS COLUMN_ROWS MACRO_HALO BAND_REGISTERS))
+$(eval $(call settings_stamp,2_floorplan,RC_CAP_SCALE DIE_WIDTH DIE_HEIGHT CORE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  PART_LEFT PART_CHANNEL STRIP_ROWS PORT_ROWS COLUMN_ROWS MACRO_HALO BAND_REGISTERS))
 $(eval $(call settings_stamp,3_pins,PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_PITCH_ADC PIN_PITCH_INTERFACE INTERFACE_START \
   PIN_PITCH_RIGHT PIN_PITCH_BOTTOM PIN_PITCH_BIAS RIGHT_PINS_START STREAM_PINS_OFFSET BIAS_PINS_START))
-$(eval $(call settings_stamp,4_macros,BANK_HALO BANK_GAP MACRO_HALO BUFFER_Y QUEUE_GAP))
+$(eval $(call settings_stamp,4_macros,BANK_HALO BANK_GAP MACRO_HALO BUFFER_Y QUEUE_GAP BAND_SPREAD))
 $(eval $(call settings_stamp,5_scan,SCAN_CHAINS))
 $(eval $(call settings_stamp,6_pdn,PDN_TCL))
 $(eval $(call settings_stamp,7_global_place,PLACE_DENSITY PLACE_ROUTABILITY DONT_USE_CELLS))
@@ -99,16 +103,19 @@ $(eval $(call settings_stamp,11_cts,SRAM_MASTERS CTS_CLUSTER_SIZE CTS_CLUSTER_DI
 $(eval $(call settings_stamp,12_global_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS \
   ANTENNA_CELL ANTENNA_GUARD_MASTERS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call settings_stamp,13_detail_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_ROUNDS))
+$(eval $(call settings_stamp,13_eco,ECO_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_RESET_PORTS ECO_RESET_BUFFER HOLD_SLACK_MARGIN ANTENNA_CELL ANTENNA_ROUNDS DONT_USE_CELLS))
 $(eval $(call settings_stamp,14_fill,FILL_CELLS))
 
 $(eval $(call openroad_stage,11_cts,10_detail_place,$(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,12_global_route,11_cts,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,13_detail_route,12_global_route,$(SCRIPTS)/detail_route.tcl))
-$(eval $(call openroad_stage,14_fill,13_detail_route,$(SCRIPTS)/fill.tcl))
+$(eval $(call openroad_stage,13_eco,13_detail_route,$(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/setup_repair.tcl))
+$(eval $(call openroad_stage,14_fill,13_eco,$(SCRIPTS)/fill.tcl))
 
 # FINAL VIEWS
-# final.odb, final.def, final.v and final.spef come from one session, and the
-# timing summary uses the extracted parasitics.
+# final.odb, final.def, final.v and the SPEF files come from one session, and
+# the timing summary uses the extracted parasitics: final.spef as extracted,
+# final_CORNER.spef with that corner's capacitance factor.
 $(BUILD)/final.odb: $(BUILD)/14_fill.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/open.tcl $(SDC_FILE)
 	@echo "== $(LEVEL) final"
 	IN_DB=$(abspath $<) CLOCK_TREE_BUILT=1 \
@@ -141,7 +148,11 @@ $(BUILD)/reports/placed_slow.rpt: $(BUILD)/10_detail_place.odb $(SCRIPTS)/report
 # ABSTRACT
 # Each timing view is written in a session with only its own corner loaded,
 # because with several loaded the fast view takes the slow clock-to-output.
+# The views carry the clock insertion of ABSTRACT_MODE.
 ABSTRACT_CORNERS = slow typ fast
+ABSTRACT_MODE = func
+SDC_MODES = func bist shift
+MODE_SDC = $(BUILD)/abstract/$(DESIGN_NAME)_$(ABSTRACT_MODE).sdc
 
 $(BUILD)/abstract/$(DESIGN_NAME).lef: $(BUILD)/final.odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/open.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
@@ -149,14 +160,76 @@ $(BUILD)/abstract/$(DESIGN_NAME).lef: $(BUILD)/final.odb $(SCRIPTS)/abstract.tcl
 	  $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(BUILD)/logs/17_abstract_lef.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/17_abstract_lef.log; exit 1; }
 
-$(BUILD)/abstract/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/open.tcl $(SDC_FILE)
+$(BUILD)/abstract/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/open.tcl $(SDC_FILE) $(MODE_SDC)
 	@mkdir -p $(@D) $(BUILD)/logs
 	IN_DB=$(abspath $<) OUT_FILE=$(abspath $@) ABSTRACT=lib CORNERS=$* CLOCK_TREE_BUILT=1 \
-	  SPEF=$(BUILD_DIR)/final.spef \
+	  SPEF=$(BUILD_DIR)/final_$*.spef MODE_SDC=$(abspath $(MODE_SDC)) \
 	  $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(BUILD)/logs/17_abstract_$*.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/17_abstract_$*.log; exit 1; }
+	@grep 'insertion delay' $(BUILD)/logs/17_abstract_$*.log
 
-.PHONY: synth floorplan place report cts route gds abstract ci
+# The constraints of one mode as OpenSTA writes them after the tree.
+$(BUILD)/abstract/$(DESIGN_NAME)_%.sdc: $(BUILD)/final.odb $(SCRIPTS)/write_sdc.tcl $(SDC_FILE)
+	@mkdir -p $(@D) $(BUILD)/logs
+	IN_DB=$(abspath $<) OUT_FILE=$(abspath $@) SIGNOFF_MODE=$* \
+	  $(OPENROAD) $(SCRIPTS)/write_sdc.tcl > $(BUILD)/logs/17_sdc_$*.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/17_sdc_$*.log; exit 1; }
+	@tail -n 1 $(BUILD)/logs/17_sdc_$*.log
+
+# HAND-OFF
+HANDOFF = build/handoff/$(LEVEL)
+HANDOFF_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
+                $(foreach mode,$(SDC_MODES),$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_SPEF = $(foreach corner,$(ABSTRACT_CORNERS),$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).v $(HANDOFF_VIEWS) $(HANDOFF_SPEF)
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)): $(HANDOFF)/%: $(BUILD)/abstract/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# final.v and the SPEF files are written in the session that writes final.odb.
+$(HANDOFF)/$(DESIGN_NAME).v: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_SPEF)): $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final_$*.spef $@
+
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	cd $(HANDOFF) && { \
+	  echo "file bytes sha256"; \
+	  for file in $(HANDOFF_FILES); do echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done; \
+	} | column -t > MANIFEST
+
+handoff: $(HANDOFF)/MANIFEST
+	@cat $<
+
+# An SDC that ignores SIGNOFF_MODE, and a mode SDC whose clock port the
+# model lacks, must both stop the run.
+HANDOFF_FAULTS = $(BUILD)/handoff_faults
+
+handoff-faults: $(BUILD)/final.odb $(MODE_SDC)
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	python3 tests/cases/ignore_sdc_mode.py $(SDC_FILE) $(HANDOFF_FAULTS)/no_mode.sdc
+	if SDC_FILE=$(abspath $(HANDOFF_FAULTS))/no_mode.sdc IN_DB=$(abspath $<) SIGNOFF_MODE=$(ABSTRACT_MODE) \
+	  OUT_FILE=$(abspath $(HANDOFF_FAULTS))/$(ABSTRACT_MODE).sdc \
+	  $(OPENROAD) $(SCRIPTS)/write_sdc.tcl > $(HANDOFF_FAULTS)/sdc.log 2>&1; then \
+	  echo "handoff-faults: an SDC without modes passed"; exit 1; fi
+	grep 'SDC FAIL: $(ABSTRACT_MODE) mode has clock scan_clk' $(HANDOFF_FAULTS)/sdc.log
+	python3 tests/cases/rename_clock_port.py $(MODE_SDC) $(HANDOFF_FAULTS)/renamed.sdc
+	if IN_DB=$(abspath $<) OUT_FILE=$(abspath $(HANDOFF_FAULTS))/renamed_slow.lib ABSTRACT=lib CORNERS=slow \
+	  CLOCK_TREE_BUILT=1 SPEF=$(BUILD_DIR)/final_slow.spef MODE_SDC=$(abspath $(HANDOFF_FAULTS))/renamed.sdc \
+	  $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(HANDOFF_FAULTS)/lib.log 2>&1; then \
+	  echo "handoff-faults: a clock port missing from the view passed"; exit 1; fi
+	grep 'no pin .*_missing in ' $(HANDOFF_FAULTS)/lib.log
+	@echo "handoff-faults: failed as expected"
+
+.PHONY: synth floorplan place report cts route gds abstract handoff handoff-faults ci
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/6_pdn.odb
 place: $(BUILD)/10_detail_place.odb $(BUILD)/reports/placed_slow.rpt

@@ -28,8 +28,8 @@ step() {
 
 # FUNCTION
 step lock signoff lock
-step function_part signoff run signoff/zsd_part.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_part
-step function_top signoff run signoff/zsd_top.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top
+step function_part signoff run signoff/zsd_part.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_part
+step function_top signoff run signoff/zsd_top.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 # OWN CHECKS ON THE RTL
 step four_state make four-state

@@ -163,9 +163,9 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_driver
     fail "cannot parse report_parasitic_annotation (see $out/annotation.rpt)"
 }
 
-# Outputs that drive no load (the tree's dummy loads) have no net in the
-# SPEF and are not counted. Without the top's SPEF, only nets wholly inside
-# a partition are held to it.
+# Outputs that drive no load (the tree's dummy loads) and inputs that the
+# logic ignores have no net in the SPEF and are not counted. Without the
+# top's SPEF, only nets wholly inside a partition are held to it.
 set drivers {}
 foreach line [split $annotation \n] {
     if {[regexp {^Found \d+} $line] || [string trim $line] eq ""} {
@@ -181,6 +181,10 @@ set counted 0
 dict for {name loads} $drivers {
     set pin [get_pins -quiet $name]
     if {[llength $pin] && [$pin net] eq "NULL"} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [llength [get_fanout -from $port -flat -pin_levels 1]] == 1} {
         continue
     }
     if {$design eq "zsd_top" && $top_spef eq "none"} {
@@ -415,6 +419,9 @@ foreach partition [expr {$design eq "zsd_top" ? $partitions : {{}}}] {
 }
 close $ports_file
 
+# CLOCK ARRIVAL
+source $root/scripts/clock_arrival.tcl
+
 # VERDICT
 close $summary
 if {$design eq "zsd_top" && $top_spef eq "none"} {
@@ -422,6 +429,9 @@ if {$design eq "zsd_top" && $top_spef eq "none"} {
 }
 if {[llength $negative]} {
     puts "FLAT FAIL: negative slack in $design $mode $corner: [join $negative {, }]"
+    exit 1
+}
+if {[llength $clock_breaches]} {
     exit 1
 }
 puts "FLAT PASS: $design $mode $corner"

@@ -11,11 +11,20 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # EXTRACTION
+# final.spef is the extraction as it comes (typical); each loaded corner gets
+# its own copy with the capacitance scaled by its factor in RC_CAP_SCALE.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
+write_spef $build/final_typ.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/final.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set scale [cap_scale $corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $build/final_$corner.spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/final_$corner.spef
 }
 
 # TIMING

@@ -17,7 +17,37 @@ sta::redirect_string_begin
 read_sdc $::env(SDC_FILE)
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
+# WIRE RC PER CORNER
+# Sign-off times the slow corner with maximum RC and the fast corner with
+# minimum RC, which is the extraction's capacitance scaled by the factors in
+# RC_CAP_SCALE (1.12 and 0.88: the C_UNIT of its SPEF files). The platform's
+# per-layer estimates are set for each loaded corner with the same factors, so
+# that repair aims at the slack that sign-off reads.
+proc cap_scale {corner} {
+  if {[dict exists $::env(RC_CAP_SCALE) $corner]} {
+    return [dict get $::env(RC_CAP_SCALE) $corner]
+  }
+  return 1.0
+}
+foreach command {set_layer_rc set_wire_rc} {
+  rename $command platform_$command
+  proc $command {args} [string map [list @COMMAND@ platform_$command] {
+    set cap_index [lsearch -exact $args -capacitance]
+    foreach corner $::env(CORNERS) {
+      set scaled $args
+      if {$cap_index >= 0} {
+        set value [lindex $args [expr {$cap_index + 1}]]
+        lset scaled [expr {$cap_index + 1}] [expr {$value * [cap_scale $corner]}]
+      }
+      @COMMAND@ {*}$scaled -corner $corner
+    }
+  }]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
+foreach command {set_layer_rc set_wire_rc} {
+  rename $command {}
+  rename platform_$command $command
+}
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]

@@ -49,9 +49,12 @@ foreach inst [$block getInsts] {
   if {$root ni $::env(SCAN_DOMAINS)} {
     error "scan flop [$inst getName] is clocked from $root"
   }
+  # The database escapes the brackets of bus bits (stages\[0\]), and the
+  # patterns name them as the RTL does (stages[0]).
   set is_first_stage 0
+  set plain_name [string map {\\ ""} [$inst getName]]
   foreach pattern $::env(SYNC_FIRST_STAGES) {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern $plain_name]} {
       set is_first_stage 1
     }
   }
@@ -83,7 +86,18 @@ foreach inst $first_stages {
   }
 }
 
+puts "synchronizer first stages: [llength $first_stages], [dict size $followed_by] put in front of their second stage"
+
 # CHAINS PER DOMAIN
+# Chains are numbered in the order of SCAN_DOMAINS, so that the SDC can give
+# each scan output the budget of its chain's clock.
+set ordered [dict create]
+foreach root $::env(SCAN_DOMAINS) {
+  if {[dict exists $domains $root]} {
+    dict set ordered $root [dict get $domains $root]
+  }
+}
+set domains $ordered
 set flop_total 0
 dict for {root flops} $domains {
   incr flop_total [llength $flops]

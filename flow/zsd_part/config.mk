@@ -94,6 +94,15 @@ export ANTENNA_CELL          = sg13g2_antennanp
 export ANTENNA_ROUNDS        = 2
 export ANTENNA_GUARD_MASTERS = 
 
+# ECO
+# Rounds of repair on the extracted wires of the routed database, for the
+# last slew, load, setup and hold misses (margins in percent and ns).
+export ECO_ROUNDS       = 2
+export ECO_SLEW_MARGIN  = 10
+export ECO_SETUP_MARGIN = 0.05
+export ECO_RESET_PORTS  = rst_n
+export ECO_RESET_BUFFER = sg13g2_buf_4
+
 # FILL AND GDS
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

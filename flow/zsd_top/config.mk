@@ -29,6 +29,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/$(QUEUE_MACRO)_fast_1p32V_m55C.lib \
                         $(SRAM_VIEWS)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib \
                         $(PART_VIEWS)/zsd_part_fast.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_VIEWS)/lib/$(QUEUE_MACRO)_typ_1p20V_25C.lib \
+                        $(SRAM_VIEWS)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib \
+                        $(PART_VIEWS)/zsd_part_typ.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS   = slow fast
 
@@ -42,9 +46,11 @@ export DIE_HEIGHT    = 1138.04
 export CORE_MARGIN   = 4.8
 export PART_LEFT     = 10.08
 export PART_CHANNEL  = 20.08
-export STRIP_ROWS    = 6
+export STRIP_ROWS    = 8
+export PORT_ROWS     = 1
 export COLUMN_ROWS   = 228
 export BAND_REGISTERS = u_rd_return u_cfg_band u_ptr_band
+export BAND_SPREAD    = 1.5
 
 # MACROS
 # u_out_buf stands BUFFER_Y above the core's bottom edge, over all of the
@@ -90,7 +96,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.05
 export TIE_SHARE_DISTANCE = 30
 export TIE_MAX_FANOUT     = 8
-export UNBUFFERED_PORTS   = adc_*
+export UNBUFFERED_PORTS   =
 
 # CLOCK TREE
 # Leaves of 8 at most, because the kit's fanout limit of 8 holds for clocks too.
@@ -112,9 +118,17 @@ export ROUTING_ADJUSTMENTS   = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 To
 export ROUTE_SETUP_MARGIN    = 0.2
 export ROUTE_SLEW_MARGIN     = 20
 export ANTENNA_CELL          = sg13g2_antennanp
-# A second round at the top could not place its last three diodes (DPL-0036).
-export ANTENNA_ROUNDS        = 1
+export ANTENNA_ROUNDS        = 2
 export ANTENNA_GUARD_MASTERS = zsd_part
+
+# ECO
+# Rounds of repair on the extracted wires of the routed database, for the
+# last slew, load, setup and hold misses (margins in percent and ns).
+export ECO_ROUNDS       = 2
+export ECO_SLEW_MARGIN  = 10
+export ECO_SETUP_MARGIN = 0.05
+export ECO_RESET_PORTS  = core_rst_n fab_rst_n
+export ECO_RESET_BUFFER = sg13g2_buf_4
 
 # FILL AND GDS
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -36,6 +36,28 @@ $queue setPlacementStatus FIRM
 # HALOS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# PORT ROWS
+# The ADC ports enter the partitions straight from the top edge. Rows between
+# the partitions and that edge hold the ports' input buffers.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set reference [lindex [$block getRows] 0]
+set x0 [dict get $geometry part_x0]
+set x1 [expr {[dict get $geometry part_x3] + $part_width}]
+set site_width [$site getWidth]
+set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+for {set r 0} {$r < $::env(PORT_ROWS)} {incr r} {
+  set y [expr {$port_rows_bottom + $r * $row_height}]
+  set flipped [expr {(($y - [[$reference getBBox] yMin]) / $row_height) % 2}]
+  set orient [$reference getOrient]
+  if {$flipped} {
+    set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+  }
+  odb::dbRow_create $block port_row_$r $site $x0 $y $orient HORIZONTAL \
+    [expr {($x1 - $x0) / $site_width}] $site_width
+}
+puts "port rows: $::env(PORT_ROWS) from x = [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um"
+
 # PASSAGE
 # The rows beside the SRAMs are removed, because cells there would take the
 # tracks of the passage. A hard blockage marks the area for the utilization
@@ -92,7 +114,10 @@ foreach row [$block getRows] {
 set strip_rows [lsort -integer -unique -index 0 $strip_rows]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# The column pitch fits the scan flop that replaces each register later.
+# The column pitch fits the scan flop that replaces each register later, times
+# BAND_SPREAD. With the registers packed (a spread of 1), the clock tree's leaf
+# buffers and the hold buffers on the read return could not be legalized next
+# to them (DPL-0036 at u_rd_return1).
 set pitch 0
 foreach inst [$block getInsts] {
   foreach prefix $::env(BAND_REGISTERS) {
@@ -102,8 +127,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set pitch [expr {int(ceil($pitch * $::env(BAND_SPREAD) / $site_width)) * $site_width}]
 
-for {set p 0} {$p < 4} {incr p} {
+# Blocks are placed from the right, each kept clear of its right neighbour.
+set right_limit $column_left
+for {set p 3} {$p >= 0} {incr p -1} {
   set flops {}
   foreach inst [$block getInsts] {
     foreach prefix $::env(BAND_REGISTERS) {
@@ -116,8 +144,11 @@ for {set p 0} {$p < 4} {incr p} {
   set columns [expr {([llength $flops] + [llength $strip_rows] - 1) / [llength $strip_rows]}]
   set width [expr {$columns * $pitch}]
   set centre [expr {([dict get $geometry part_x$p] + $interface_x + $column_left) / 2}]
-  set left [expr {min(max($centre - $width / 2, $notch_right), $column_left - $width)}]
+  set left [expr {min(max($centre - $width / 2, $notch_right), $right_limit - $width)}]
   set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_width) * $site_width}]
+  if {$left < $notch_right} {
+    error "band registers of u_part$p do not fit in the strip"
+  }
   set k 0
   foreach entry $flops {
     set inst [lindex $entry 1]
@@ -127,7 +158,9 @@ for {set p 0} {$p < 4} {incr p} {
     $inst setPlacementStatus FIRM
     incr k
   }
-  puts [format "band registers of u_part%d: %d from x = %.1f um" $p [llength $flops] [expr {$left / double($dbu)}]]
+  set right_limit [expr {$left - $pitch}]
+  puts [format "band registers of u_part%d: %d from x = %.1f to %.1f um" $p [llength $flops] \
+    [expr {$left / double($dbu)}] [expr {($left + $width) / double($dbu)}]]
 }
 
 write_db $::env(OUT_DB)

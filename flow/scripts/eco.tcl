@@ -1,0 +1,195 @@
+source $::env(SCRIPTS)/open.tcl
+source $::env(SCRIPTS)/setup_repair.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+set report_dir $::env(BUILD_DIR)/reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# EXTRACTED PARASITICS
+# Extraction rewrites the router's wires in memory, which the router then
+# refuses (DRT-1010), so it runs in a session of its own on a saved database.
+proc read_extraction {database label} {
+  set prefix $::env(BUILD_DIR)/eco
+  exec env IN_DB=$database SPEF_PREFIX=$prefix openroad -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(SCRIPTS)/extract.tcl > $::env(BUILD_DIR)/logs/13_eco_extract.log 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  report_corners "$label: "
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(BUILD_DIR)/reports/[string map {" " _} $label]_electrical.rpt
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "$label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load,\
+    [sta::max_fanout_violation_count] fanout violations"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+# A cell counts as changed when its master, place or any pin's net changes.
+# Pin swaps change only the nets.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+
+# RESET TREES
+# repair_timing leaves recovery checks alone, and the reset trees come out of
+# repair_design in the smallest buffers. Where a recovery check misses, every
+# smaller buffer behind that reset port is taken up to ECO_RESET_BUFFER.
+proc reset_buffers {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set found {}
+  set nets [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]
+          || ![regexp {^sg13g2_(buf|mux2|dlygate)} $master]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[string match sg13g2_buf_* $master]} {
+        lappend found $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+define_process_corner -ext_model_index 0 X
+set database $::env(IN_DB)
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {[read_extraction $database "eco round $round"] == 0} {
+    break
+  }
+  set before [cell_state]
+
+  # REPAIR
+  # Slew, load and hold are repaired on the extracted wires, then setup with
+  # a small margin. Antenna diodes count as loads in the fanout limit, and
+  # buffering their nets for it put a sg13g2_buf_1 into the partition's reset
+  # tree (0.45 ns more on recovery), so repair_design runs only for slew and
+  # load misses.
+  global_route -start_incremental
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+  repair_setup $::env(ECO_SETUP_MARGIN)
+
+  # RESET TREES
+  # repair_timing leaves recovery checks alone, and the reset trees come out
+  # of repair_design in the smallest buffers. Where a recovery check misses,
+  # every smaller buffer behind that reset port is taken up to
+  # ECO_RESET_BUFFER.
+  foreach port $::env(ECO_RESET_PORTS) {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -slack_max 0 -group_path_count 1]
+    if {![llength $paths]} {
+      continue
+    }
+    set resized 0
+    foreach inst [reset_buffers $port] {
+      set size [regsub {^sg13g2_buf_} [[$inst getMaster] getName] ""]
+      if {[string is integer $size] && $size < [regsub {^sg13g2_buf_} $::env(ECO_RESET_BUFFER) ""]} {
+        replace_cell [$inst getName] $::env(ECO_RESET_BUFFER)
+        incr resized
+      }
+    }
+    puts "eco: $resized buffers behind $port taken up to $::env(ECO_RESET_BUFFER)"
+  }
+
+  # LEGALIZATION
+  # Cells that the repair left alone are locked, so that only new and
+  # resized cells move.
+  set after [cell_state]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES OF CHANGED NETS
+  set after [cell_state]
+  set changed_nets [dict create]
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  set removed_cells 0
+  dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed_cells
+    }
+  }
+  puts "eco round $round: $changed_cells new or changed cells, $removed_cells removed,\
+    [dict size $changed_nets] nets to route again"
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  global_connect
+  if {$changed_cells == 0 && $removed_cells == 0} {
+    break
+  }
+
+  # ROUTING
+  detailed_route -save_guide_updates -verbose 1 -output_drc $report_dir/eco_route_drc.rpt
+  set antenna_round 0
+  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
+    detailed_route -save_guide_updates -verbose 1 -output_drc $report_dir/eco_route_drc.rpt
+    incr antenna_round
+  }
+  global_connect
+  set database $::env(BUILD_DIR)/eco_round_$round.odb
+  write_db $database
+}
+write_db $::env(OUT_DB)

@@ -14,6 +14,8 @@ box that the top `zsd_top` reads four times, with the two top SRAMs beside it.
 | `make synth-top`, `make place-top` | top synthesis, then the top through detailed placement |
 | `make route-top`, `make gds-top` | the same for the top, whose GDS takes in the partition's |
 | `make all` | both levels through GDS |
+| `make handoff-part`, `make handoff-top`, `make handoff` | `build/handoff/<level>/`: GDS, LEF, netlist, Liberty and SPEF for slow, typ and fast, the SDC of func, bist and shift as OpenSTA writes it after the tree, and a `MANIFEST` of sizes and sha256 sums |
+| `make handoff-faults` | the SDC writer must fail on constraints that ignore `SIGNOFF_MODE`, and the timing view on a clock port that the model lacks |
 | `make check-floorplan-part`, `make check-floorplan-top` | `scripts/check_floorplan.tcl` on the placed database |
 | `make check-floorplan-faults` | the same check must fail on a damaged copy of the partition |
 | `make ci-flow` | partition through scan stitching, with the CI checks |
@@ -109,8 +111,7 @@ floorplan. Once the global routes exist, design and timing are repaired once
 more against their parasitics, because the placement estimate reads long nets
 too short. Antennas are repaired next (`repair_antennas -iterations 5
 -ratio_margin 30`). Detailed routing runs on 8 threads and is followed by up to
-two more rounds of diodes (one at the top) if `check_antennas` still finds a
-violation. At the top a second round could not place its last three diodes.
+two more rounds of diodes if `check_antennas` still finds a violation.
 
 The repair at global route aims 0.2 ns past the setup target and 20% inside
 the slew and load limits (`ROUTE_SETUP_MARGIN`, `ROUTE_SLEW_MARGIN`). With
@@ -123,13 +124,32 @@ parasitics at that point (EST-0104).
 
 OpenROAD's partition abstract has no antenna values. Before global routing the
 top therefore places an `sg13g2_antennanp` beside each partition input and
-beside each gate that a partition drives. Nets that reach a top port
-(`adc_*`) are left out, because no row lies near those pins.
+beside each gate that a partition drives. Nets that reach a top port are left
+out, because their port buffer stands between the port and the partition.
+
+Sign-off times the slow corner with the extraction's capacitance scaled by
+1.12 and the fast corner with it scaled by 0.88. Every stage's estimates and the
+final SPEF files take the same factors (`RC_CAP_SCALE`), so that repair aims at
+the slack that sign-off reads.
+
+After detailed routing, stage `13_eco` repairs the routed database in up to two
+rounds (`ECO_ROUNDS`). Each round extracts the database in a session of its own,
+since extraction rewrites the router's wires in memory and the router then
+refuses them (DRT-1010), and stops if nothing misses. Otherwise slew and load,
+hold and setup are repaired on the extracted wires, the buffers of a reset tree
+whose recovery misses are taken up to `sg13g2_buf_4`, and only new and resized
+cells are legalized. The wires of every net that touches them are removed and
+routed again. `repair_design` runs only for slew and load misses, because the
+antenna diodes count as loads in the fanout limit, and buffering one of those
+nets put a `sg13g2_buf_1` into the partition's reset tree and cost 0.45 ns of
+recovery.
 
 Only plain fill cells are placed (`sg13g2_fill_8` to `_1`), since the kit's
 decap cells break M1.b. The database and the DEF are written before
 extraction, which drops the router's patches. The timing summary in
-`reports/final.rpt` uses the OpenRCX extraction for both corners.
+`reports/final.rpt` uses the OpenRCX extraction for both corners, with the
+corner factors. `final.spef` is the extraction as it comes, and
+`final_slow.spef`, `final_fast.spef` and `final_typ.spef` carry the factors.
 
 The GDS is streamed by KLayout from `final.def` with the platform's `.lyt` and
 layer map. The LEF paths are handed over whole, because the `.lyt` counts them
@@ -178,7 +198,8 @@ The outline follows from the partition and the notch:
 | Die | 5,690.2 x 1,138.04 um |
 | Notch | 1,138.0 x 227.6 um |
 | Partitions | 4 x 1,286 x 893 um, channels 20.08 um |
-| Band strip | 6 rows (22.7 um) over 4,086 um |
+| Band strip | 8 rows (30.2 um) over 4,086 um |
+| Port row | 1 row (3.78 um) above the partitions, for the ADC input buffers |
 | Right column | 461 um of rows, 228 rows high (862 um) |
 | `u_out_buf`, `u_trig_queue` | at 500 um and 731 um above the core edge, both R0 |
 
@@ -199,7 +220,10 @@ The band registers of each partition are placed by script in one block of the
 strip, halfway between the partition's interface pins and the column, so that
 they split the route as the specification asks. The strip is blocked while the
 rest is placed, and opened again for repair. Without this the placer spread the
-packer along the band, and setup missed by 4.3 ns.
+packer along the band, and setup missed by 4.3 ns. The registers stand at one and
+a half times the scan flop's width (`BAND_SPREAD`), in blocks kept clear of each
+other, because with the registers packed the clock tree's leaf buffers and the
+hold buffers on the read return could not be legalized next to them (r10).
 
 In the column `u_out_buf` stands 500 um above the core edge, over all of the
 column logic, with its pins facing down to the packer and `out_stage`.
@@ -207,8 +231,9 @@ column logic, with its pins facing down to the packer and `out_stage`.
 the packer and `bist_seq` reach its pins through the gap between the two. Its
 read registers sit in the three rows of that gap. The rows beside the SRAMs are
 removed and the area is a hard blockage, so that no cell takes the tracks of
-the passage. Ports that run straight into a partition pin (`adc_*`) get no
-buffer, since no row lies between the pin and the partition.
+the passage. The ADC ports run from the top edge straight into the partitions.
+One row between the partitions and that edge (`PORT_ROWS`) holds their input
+buffers, since every port of the top must meet a buffer before any logic.
 
 The top is placed without the routability mode (`PLACE_ROUTABILITY`). That mode
 read the band's entry into the column as congested, inflated the column logic
