@@ -230,6 +230,7 @@ signoff-top: gds-top signoff-part
 
 own-checks: gds-top
 	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-top check-floorplan-faults
+	$(MAKE) --no-print-directory port-buffers port-buffers-faults
 	$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-faults
 	$(MAKE) --no-print-directory four-state four-state-faults
 	$(MAKE) --no-print-directory flat-timing flat-timing-faults clock-arrival-faults
@@ -237,3 +238,29 @@ own-checks: gds-top
 	$(MAKE) --no-print-directory handoff-faults
 
 signoff: signoff-top own-checks handoff
+
+# PORT BUFFERS
+# Every input of the top must meet one buffer. The ADC inputs are wired
+# straight to partition pins, so theirs is looked for inside the partition.
+PORT_BUFFERS = $(CHECKS)/port_buffers
+
+.PHONY: port-buffers port-buffers-faults
+
+port-buffers:
+	mkdir -p $(PORT_BUFFERS)
+	python3 scripts/port_buffers.py $(TOP_NETLIST) $(PART_NETLIST) >$(PORT_BUFFERS)/run.log 2>&1; \
+	  status=$$?; cat $(PORT_BUFFERS)/run.log; exit $$status
+
+# The lowest adc_data bit with an input buffer loses it, and any hold cell in
+# front of it, so that the port drives the partition's logic directly.
+port-buffers-faults:
+	rm -rf $(PORT_BUFFERS)/faults && mkdir -p $(PORT_BUFFERS)/faults
+	python3 tests/cases/unbuffer_port.py $(PART_NETLIST) $(PORT_BUFFERS)/faults/zsd_part.v \
+	  --expect $(PORT_BUFFERS)/faults/expect.txt
+	if python3 scripts/port_buffers.py $(TOP_NETLIST) $(PORT_BUFFERS)/faults/zsd_part.v >$(PORT_BUFFERS)/faults/run.log 2>&1; then \
+	  cat $(PORT_BUFFERS)/faults/run.log; echo "port-buffers-faults: the unbuffered port passed"; exit 1; fi
+	cat $(PORT_BUFFERS)/faults/run.log
+	grep '^PORTBUF FAIL: .* zsd_part inputs behind top ports' $(PORT_BUFFERS)/faults/run.log \
+	  | grep -qF -f $(PORT_BUFFERS)/faults/expect.txt \
+	  || { echo "port-buffers-faults: no FAIL line names $$(cat $(PORT_BUFFERS)/faults/expect.txt)"; exit 1; }
+	@echo "port-buffers-faults: failed as expected"

@@ -99,7 +99,9 @@ export ANTENNA_GUARD_MASTERS =
 # last slew, load, setup and hold misses (margins in percent and ns).
 export ECO_ROUNDS       = 2
 export ECO_SLEW_MARGIN  = 10
-export ECO_SETUP_MARGIN = 0.05
+# With 0.05 ns the rerouted nets took one deep path of the event FIFO from
+# -0.048 to -0.067 ns in the next extraction, and a third round to -0.070 ns.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_RESET_PORTS  = rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 

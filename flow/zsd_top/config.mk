@@ -47,7 +47,6 @@ export CORE_MARGIN   = 4.8
 export PART_LEFT     = 10.08
 export PART_CHANNEL  = 20.08
 export STRIP_ROWS    = 8
-export PORT_ROWS     = 1
 export COLUMN_ROWS   = 228
 export BAND_REGISTERS = u_rd_return u_cfg_band u_ptr_band
 export BAND_SPREAD    = 1.5
@@ -96,7 +95,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.05
 export TIE_SHARE_DISTANCE = 30
 export TIE_MAX_FANOUT     = 8
-export UNBUFFERED_PORTS   =
+export UNBUFFERED_PORTS   = adc_*
 
 # CLOCK TREE
 # Leaves of 8 at most, because the kit's fanout limit of 8 holds for clocks too.

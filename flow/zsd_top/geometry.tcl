@@ -17,11 +17,9 @@ proc top_geometry {} {
   dict set geometry notch_right [expr {[$die dx] / 5}]
   dict set geometry notch_top [expr {[$die dy] / 5}]
 
-  # Partitions in a row along the top of the core, under the port rows
+  # Partitions in a row along the top of the core
   set part_width [$part getWidth]
-  set port_rows_bottom [expr {[$core yMax] - $::env(PORT_ROWS) * $row_height}]
-  set part_y [expr {$port_rows_bottom - [$part getHeight]}]
-  dict set geometry port_rows_bottom $port_rows_bottom
+  set part_y [expr {[$core yMax] - [$part getHeight]}]
   set pitch [expr {$part_width + [um_to_dbu $::env(PART_CHANNEL)]}]
   for {set p 0} {$p < 4} {incr p} {
     dict set geometry part_x$p [expr {[um_to_dbu $::env(PART_LEFT)] + $p * $pitch}]

@@ -36,28 +36,6 @@ $queue setPlacementStatus FIRM
 # HALOS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# PORT ROWS
-# The ADC ports enter the partitions straight from the top edge. Rows between
-# the partitions and that edge hold the ports' input buffers.
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [$site getHeight]
-set reference [lindex [$block getRows] 0]
-set x0 [dict get $geometry part_x0]
-set x1 [expr {[dict get $geometry part_x3] + $part_width}]
-set site_width [$site getWidth]
-set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-for {set r 0} {$r < $::env(PORT_ROWS)} {incr r} {
-  set y [expr {$port_rows_bottom + $r * $row_height}]
-  set flipped [expr {(($y - [[$reference getBBox] yMin]) / $row_height) % 2}]
-  set orient [$reference getOrient]
-  if {$flipped} {
-    set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
-  }
-  odb::dbRow_create $block port_row_$r $site $x0 $y $orient HORIZONTAL \
-    [expr {($x1 - $x0) / $site_width}] $site_width
-}
-puts "port rows: $::env(PORT_ROWS) from x = [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um"
-
 # PASSAGE
 # The rows beside the SRAMs are removed, because cells there would take the
 # tracks of the passage. A hard blockage marks the area for the utilization

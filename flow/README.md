@@ -124,8 +124,8 @@ parasitics at that point (EST-0104).
 
 OpenROAD's partition abstract has no antenna values. Before global routing the
 top therefore places an `sg13g2_antennanp` beside each partition input and
-beside each gate that a partition drives. Nets that reach a top port are left
-out, because their port buffer stands between the port and the partition.
+beside each gate that a partition drives. Nets that reach a top port
+(`adc_*`) are left out, because no row lies near those pins.
 
 Sign-off times the slow corner with the extraction's capacitance scaled by
 1.12 and the fast corner with it scaled by 0.88. Every stage's estimates and the
@@ -199,7 +199,6 @@ The outline follows from the partition and the notch:
 | Notch | 1,138.0 x 227.6 um |
 | Partitions | 4 x 1,286 x 893 um, channels 20.08 um |
 | Band strip | 8 rows (30.2 um) over 4,086 um |
-| Port row | 1 row (3.78 um) above the partitions, for the ADC input buffers |
 | Right column | 461 um of rows, 228 rows high (862 um) |
 | `u_out_buf`, `u_trig_queue` | at 500 um and 731 um above the core edge, both R0 |
 
@@ -231,9 +230,10 @@ column logic, with its pins facing down to the packer and `out_stage`.
 the packer and `bist_seq` reach its pins through the gap between the two. Its
 read registers sit in the three rows of that gap. The rows beside the SRAMs are
 removed and the area is a hard blockage, so that no cell takes the tracks of
-the passage. The ADC ports run from the top edge straight into the partitions.
-One row between the partitions and that edge (`PORT_ROWS`) holds their input
-buffers, since every port of the top must meet a buffer before any logic.
+the passage. Ports that run straight into a partition pin (`adc_*`) get no
+buffer at the top, since no row lies between the pin and the partition. The
+partition's input buffer at that pin, 4.8 um inside the die edge, is the port's
+buffer.
 
 The top is placed without the routability mode (`PLACE_ROUTABILITY`). That mode
 read the band's entry into the column as congested, inflated the column logic
