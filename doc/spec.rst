@@ -33,6 +33,9 @@ clock. The bias-DAC codes live in the fabric domain. The other registers are in
 the core domain behind ``reg_bridge``, and partition registers are reached from
 there over the ``cfg_`` bus.
 
+The RTL is frozen at commit 1c2f443. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the commit names it.
+
 Levels and modes
 ----------------
 

@@ -91,37 +91,78 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [cell_state]
 
   # REPAIR
-  # Slew, load and hold are repaired on the extracted wires, then setup with
-  # a small margin. Antenna diodes count as loads in the fanout limit, and
-  # buffering their nets for it put a sg13g2_buf_1 into the partition's reset
-  # tree (0.45 ns more on recovery), so repair_design runs only for slew and
-  # load misses.
+  # Slew and load are repaired on the extracted wires, then hold, then setup
+  # with a small margin, with or without new buffers (ECO_SETUP_BUFFERING).
+  # Antenna diodes count as loads in the fanout limit, and buffering their
+  # nets for it put a sg13g2_buf_1 into the partition's reset tree (0.45 ns
+  # more on recovery), so repair_design runs only for slew and load misses.
   global_route -start_incremental
+
+  # USEFUL SKEW
+  # A register whose setup misses on the extracted wires takes a clock
+  # buffer in front of its clock pin, where its own outgoing paths and its
+  # hold leave room for the delay. Registers are read by their pins' slack,
+  # since find_timing_paths crashed on the top (Path::vertex). One deep event
+  # FIFO path of the partition missed by 0.03 to 0.07 ns after sizing and
+  # rerouting, with its capture clock 0.34 ns ahead of the launch.
+  set skewed 0
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*"] {
+    set name [get_full_name $cell]
+    set data [get_pins -quiet $name/D]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {![llength $data] || ![llength $clock_pin] || [get_property $data slack_max] >= 0} {
+      continue
+    }
+    set outgoing [get_property [get_pins $name/Q] slack_max]
+    set hold [expr {min([get_property $data slack_min], [get_property [get_pins $name/SCD] slack_min])}]
+    if {$outgoing < $::env(ECO_SKEW_ROOM) || $hold < $::env(ECO_SKEW_ROOM)} {
+      continue
+    }
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    insert_buffer -load_pins $clock_pin -buffer_cell $::env(ECO_SKEW_BUFFER) \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name useful_skew_${round}_$skewed
+    incr skewed
+  }
+  if {$skewed} {
+    puts "eco round $round: $skewed capture clocks delayed by $::env(ECO_SKEW_BUFFER)"
+  }
+
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   }
+
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
-  repair_setup $::env(ECO_SETUP_MARGIN)
+  if {$::env(ECO_SETUP_BUFFERING)} {
+    repair_setup $::env(ECO_SETUP_MARGIN)
+  } else {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+  }
 
   # RESET TREES
   # repair_timing leaves recovery checks alone, and the reset trees come out
   # of repair_design in the smallest buffers. Where a recovery check misses,
-  # every smaller buffer behind that reset port is taken up to
+  # every smaller buffer behind the reset ports is taken up to
   # ECO_RESET_BUFFER.
-  foreach port $::env(ECO_RESET_PORTS) {
-    set paths [find_timing_paths -from [get_ports $port] -path_delay max -slack_max 0 -group_path_count 1]
-    if {![llength $paths]} {
-      continue
+  set recovery 0.0
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*"] {
+    set reset [get_pins -quiet [get_full_name $cell]/RESET_B]
+    if {[llength $reset]} {
+      set recovery [expr {min($recovery, [get_property $reset slack_max])}]
     }
-    set resized 0
-    foreach inst [reset_buffers $port] {
-      set size [regsub {^sg13g2_buf_} [[$inst getMaster] getName] ""]
-      if {[string is integer $size] && $size < [regsub {^sg13g2_buf_} $::env(ECO_RESET_BUFFER) ""]} {
-        replace_cell [$inst getName] $::env(ECO_RESET_BUFFER)
-        incr resized
+  }
+  if {$recovery < 0} {
+    foreach port $::env(ECO_RESET_PORTS) {
+      set resized 0
+      foreach inst [reset_buffers $port] {
+        set size [regsub {^sg13g2_buf_} [[$inst getMaster] getName] ""]
+        if {[string is integer $size] && $size < [regsub {^sg13g2_buf_} $::env(ECO_RESET_BUFFER) ""]} {
+          replace_cell [$inst getName] $::env(ECO_RESET_BUFFER)
+          incr resized
+        }
       }
+      puts "eco round $round: recovery $recovery ns, $resized buffers behind $port taken up to $::env(ECO_RESET_BUFFER)"
     }
-    puts "eco: $resized buffers behind $port taken up to $::env(ECO_RESET_BUFFER)"
   }
 
   # LEGALIZATION

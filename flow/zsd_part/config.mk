@@ -101,7 +101,12 @@ export ECO_ROUNDS       = 2
 export ECO_SLEW_MARGIN  = 10
 # With 0.05 ns the rerouted nets took one deep path of the event FIFO from
 # -0.048 to -0.067 ns in the next extraction, and a third round to -0.070 ns.
+# At 0.15 ns the rebuffering stopped on a net of that path (RSZ-0074), so
+# setup is repaired by sizing and pin swaps only.
 export ECO_SETUP_MARGIN = 0.15
+export ECO_SETUP_BUFFERING = 0
+export ECO_SKEW_BUFFER  = sg13g2_buf_2
+export ECO_SKEW_ROOM    = 0.15
 export ECO_RESET_PORTS  = rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 

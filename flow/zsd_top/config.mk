@@ -126,6 +126,9 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 export ECO_ROUNDS       = 2
 export ECO_SLEW_MARGIN  = 10
 export ECO_SETUP_MARGIN = 0.05
+export ECO_SETUP_BUFFERING = 1
+export ECO_SKEW_BUFFER  = sg13g2_buf_2
+export ECO_SKEW_ROOM    = 0.15
 export ECO_RESET_PORTS  = core_rst_n fab_rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 

@@ -135,10 +135,14 @@ the slack that sign-off reads.
 After detailed routing, stage `13_eco` repairs the routed database in up to two
 rounds (`ECO_ROUNDS`). Each round extracts the database in a session of its own,
 since extraction rewrites the router's wires in memory and the router then
-refuses them (DRT-1010), and stops if nothing misses. Otherwise slew and load,
-hold and setup are repaired on the extracted wires, the buffers of a reset tree
-whose recovery misses are taken up to `sg13g2_buf_4`, and only new and resized
-cells are legalized. The wires of every net that touches them are removed and
+refuses them (DRT-1010), and stops if nothing misses. Otherwise slew and load
+are repaired on the extracted wires. A register whose setup misses gets a
+`sg13g2_buf_2` in front of its clock pin where its outgoing paths and its hold
+have 0.15 ns to spare (`ECO_SKEW_ROOM`). Hold and setup are repaired next, the
+buffers of a reset tree whose recovery misses are taken up to `sg13g2_buf_4`,
+and only new and resized cells are legalized. In the partition setup is
+repaired by sizing and pin swaps only (`ECO_SETUP_BUFFERING`), because the
+rebuffering stopped on a net of the event FIFO (RSZ-0074). The wires of every net that touches them are removed and
 routed again. `repair_design` runs only for slew and load misses, because the
 antenna diodes count as loads in the fanout limit, and buffering one of those
 nets put a `sg13g2_buf_1` into the partition's reset tree and cost 0.45 ns of
