@@ -131,12 +131,22 @@ if {$mode in {func bist}} {
 }
 
 # RESETS
+# In the flow the exceptions below cover the functional clocks only, and the
+# resets also get the tester's budget on scan_clk, so that the shift paths
+# through the same pins get hold and removal repair.
+if {$mode in {func bist flow}} {
+    set functional_clocks [get_clocks {core_clk fab_clk}]
+}
+if {$mode eq "flow"} {
+    set_input_delay {*}$::reference(scan_clk) -max 20.0 -add_delay [get_ports {core_rst_n fab_rst_n}]
+    set_input_delay {*}$::reference(scan_clk) -min 0.0 -add_delay [get_ports {core_rst_n fab_rst_n}]
+}
 if {$mode in {func bist flow}} {
     # core_rst_n has no clock. It is bounded to one core period from the pin
     # to the core reset synchronizer and to the CORE_READY chain, which both
     # release it on their own clock.
-    set_max_delay 8.333 -ignore_clock_latency -from [get_ports core_rst_n]
-    set_false_path -hold -from [get_ports core_rst_n]
+    set_max_delay 8.333 -ignore_clock_latency -from [get_ports core_rst_n] -to $functional_clocks
+    set_false_path -hold -from [get_ports core_rst_n] -to $functional_clocks
 }
 
 # REGISTER BRIDGE
@@ -150,8 +160,8 @@ if {$mode in {func bist flow}} {
     set core_words [get_cells {u_reg_bridge.held_rdata*}]
 
     # Handshake into the synchronizers, bounded and not held
-    set_max_delay 8.333 -ignore_clock_latency -to $sync_inputs
-    set_false_path -hold -to $sync_inputs
+    set_max_delay 8.333 -ignore_clock_latency -from $functional_clocks -to $sync_inputs
+    set_false_path -hold -from $functional_clocks -to $sync_inputs
 
     # Held words, stable while the other side reads them
     set_max_delay 8.333 -ignore_clock_latency -from $fabric_words -to [get_clocks core_clk]

@@ -109,8 +109,11 @@ specification.
        paths miss hold by 1.5 to 3 ns.
      - medium
      - The fabric tree's insertion delay is built up to the core tree's (Clocks).
-     - Open. Sign-off in ``shift`` at slow and fast, and the skew script across
-       both trees, on the first routed database.
+     - Partly closed (r12). The fabric tree is built up with 12 delay cells to
+       within 0.06 ns of the core tree's mean at slow, and the bridge paths hold
+       in ``shift`` at every corner in sign-off. Open: hold from the AHB-Lite
+       ports into the fabric registers in ``shift`` (-0.479 ns at slow), and the
+       flat-timing clock report's shift window of 1.770 ns against 1.2 ns at slow.
    * - S1
      - Beats of a trigger accepted just before a core reset arrive after it and
        pair with the first trigger accepted after it.
@@ -154,12 +157,12 @@ specification.
      - ``fab_rst_n`` gets the AHB-Lite input delay (12.5 ns on ``fab_clk``) in
        ``func`` and ``bist``. Recovery and removal are checked at both corners,
        with no false path (Timing budgets).
-     - Open. Recovery and removal items of sign-off timing, on the first routed
-       database.
+     - Closed (r12). Recovery and removal pass in ``func`` and ``bist`` at the slow,
+       typical and fast corners in the top's sign-off run.
 
 The covering tests are runs of the top-level testbench, named by their ``+test``
 plusarg. All eleven runs pass on the RTL. S4 is covered only in part: a start that
 is refused because data is held in the buffers is tested, but a start while an
 accepted trigger's beats are still due cannot be made from the bus, because a
-bridge write takes longer than the front end's latest beat. R10 and S5 need the
-routed top and stay open until it exists.
+bridge write takes longer than the front end's latest beat. On the routed top of
+r12, S5 is closed and R10 partly closed.

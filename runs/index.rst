@@ -119,3 +119,23 @@ and detailed routing.
      - 
      - 
      - `r10_top_rebuild.rst <r10_top_rebuild.rst>`_
+   * - r11
+     - ``zsd_part``
+     - GDS, ECO, sign-off
+     - +0.008
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 607,468
+     - `r11_part_eco.rst <r11_part_eco.rst>`_
+   * - r12
+     - ``zsd_top``
+     - GDS, ECO, sign-off
+     - +0.156
+     - 0
+     - -0.479 (``shift``)
+     - 0
+     - 0
+     - 218,637
+     - `r12_top_signoff.rst <r12_top_signoff.rst>`_

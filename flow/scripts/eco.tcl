@@ -128,6 +128,27 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "eco round $round: $skewed capture clocks delayed by $::env(ECO_SKEW_BUFFER)"
   }
 
+  # CLOCK PIN SLEW
+  # A register far from its leaf buffer gets a buffer of its own at its
+  # clock pin where the slew there is over ECO_CLOCK_SLEW at slow. The
+  # top's u_packer.rd_valid[0] read 0.21 ns at slow and 163 ps at typical,
+  # against the 150 ps that sign-off allows at typical.
+  set sharpened 0
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*"] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $clock_pin] || [get_property $clock_pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    insert_buffer -load_pins $clock_pin -buffer_cell $::env(ECO_CLOCK_BUFFER) \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name clock_pin_${round}_$sharpened
+    incr sharpened
+  }
+  if {$sharpened} {
+    puts "eco round $round: $sharpened clock pins given a $::env(ECO_CLOCK_BUFFER) of their own"
+  }
+
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   }

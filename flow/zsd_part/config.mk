@@ -107,6 +107,8 @@ export ECO_SETUP_MARGIN = 0.15
 export ECO_SETUP_BUFFERING = 0
 export ECO_SKEW_BUFFER  = sg13g2_buf_2
 export ECO_SKEW_ROOM    = 0.15
+export ECO_CLOCK_SLEW   = 0.15
+export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_RESET_PORTS  = rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 

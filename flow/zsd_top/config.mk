@@ -124,11 +124,15 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # Rounds of repair on the extracted wires of the routed database, for the
 # last slew, load, setup and hold misses (margins in percent and ns).
 export ECO_ROUNDS       = 2
-export ECO_SLEW_MARGIN  = 10
+# A load miss of 321 fF against 300 fF came back after the last round's
+# rerouting with 10%.
+export ECO_SLEW_MARGIN  = 20
 export ECO_SETUP_MARGIN = 0.05
 export ECO_SETUP_BUFFERING = 1
 export ECO_SKEW_BUFFER  = sg13g2_buf_2
 export ECO_SKEW_ROOM    = 0.15
+export ECO_CLOCK_SLEW   = 0.15
+export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_RESET_PORTS  = core_rst_n fab_rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 

@@ -16,54 +16,62 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. Both levels are routed and streamed to GDS. The
-partition passes 26 sign-off checks; the top still misses setup by 2.9 ns. The
-layouts were built from the flow as committed in fd52a55 and earlier commits of
-this day (run records r08 and r09 say which); the routed partition comes from the
-RTL before the rewrite of r06, which sign-off's RTL check proves equal to the
-present RTL. The routed top predates the packer's extra register stage. The bench
-figures are from the present RTL. The run records are in
-[runs/](runs/index.rst).
+The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
+PASS with 28 checks (r11, layout from commit dc99b81). The top is routed and
+streamed to GDS and passes DRC, LVS, gate-level simulation, equivalence, the RTL
+match, crossings, antennas and timing in `func` and `bist`; hold in `shift` at the
+ports and a few slew and load misses are open (r12). The RTL is frozen at
+commit 1c2f443. The run records are in [runs/](runs/index.rst), and the figures
+below name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.408 ns; top -2.901 ns (packer header pointer) | r09 |
-| Hold, both corners | >= 0 | partition +0.010 ns at fast; top -0.866 ns in shift | r09 |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.008 ns; top +0.156 ns | r11, r12 |
+| Hold, every mode and corner | >= 0 | partition +0.055 ns; top +0.000 or better in `func` and `bist`, -0.479 ns in `shift` at slow | r11, r12 |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles | bench `+test=bist` |
-| Partition size | about 16,000 cells | 16,070 (Yosys count), 20,055 synthesized in the flow | r01, r09 |
-| Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,704 synthesized in the flow | r01, r09 |
-| Utilization | 52% partition, 50% top | 52.1%, 51.6% at placement; top 48.3% routed | r03, r04, r08 |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r12 |
+| Partition size | about 16,000 cells | 16,070 (Yosys count), 20,055 synthesized in the flow, 26,191 placed with tree and repair | r01, r11 |
+| Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,710 synthesized in the flow | r01, r12 |
+| Utilization | 52% partition, 50% top | 52.1%, 51.1% at placement | r03, r10 |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | partition 0.05% (estimate: typical SRAM power model) | r09 |
-| Coverage | 90% lines and branches | 99.9%, 99.6% | r07 |
-| Mutants | 26 of 30 and 14 of 20 | top 27 and 18, partition 28 and 19 | r07 |
-| DRC, LVS | clean | partition clean; top not run | r09 |
-| Sign-off | SIGNOFF PASS at both levels | partition: electrical (one bank-input slew, 0.603 against 0.595 ns) and record open; top: slack, electrical, antenna, crossings open | r09 |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r11, r12 |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r12 |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r12 |
+| DRC, LVS | clean | clean at both levels | r11, r12 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r12 |
+| Scan | every chain shifts | 24 partition chains (887 to 888 flops) and 6 top chains (167 to 304) shift | `make scan-shift-top`, r12 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top open: `slack` (shift hold), `electrical` | r11, r12 |
 
 Closed:
 
 - Specification, interface note, design review table, reference model and
-  testbench (11 runs, all passing on the RTL), mutation and coverage bars.
-- Both levels synthesized, placed, routed and streamed to GDS on the designed
-  floorplan with scan flops and clock gates. The top routes with no overflow.
-- Our own checks: the floorplan and scan-target check, the scan shift simulation
-  (six partition chains of 887 to 888 flops shift), the four-state reset
-  simulation, the flat timing script (partition alone: setup +0.408 ns, hold
-  +0.010 ns) and the TopMetal2 spacing check (no strap wider than 5 um).
+  testbench (11 runs, all passing on the RTL and on both netlists of each level),
+  mutation and coverage bars.
+- Both levels placed, routed and streamed to GDS with scan chains and clock
+  trees, an ECO stage on the extracted routed database, and hand-off views
+  (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
+  mode).
+- Our own checks, each with a fault case that must fail: the floorplan and scan
+  targets, the port buffers behind the ADC ports, the scan shift simulation on
+  both final netlists, the four-state reset simulation, flat timing with the
+  clock arrival report across both levels, the TopMetal2 spacing and the hand-off
+  SDC writer.
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
-- Top setup: the packer's header-pointer update (17 levels) now has a pipeline
-  stage in the RTL (estimated 4.68 ns down to 2.58 ns for that logic), but the
-  routed top predates it and must be rebuilt (a first rebuild stopped at the
-  clock tree, where hold buffers overfilled the band strip, r10); the bridge's bounded crossing
-  misses by 0.78 ns; the top's register tree spreads 1.3 ns.
-- Top hold and removal in shift (the fabric tree is not yet built up to the core
-  tree), scan chain 29 ending on a synchronizer's first stage, 9 antenna nets,
-  slew and load misses, DRC, LVS and gate-level simulation of the top.
-- Flat timing on the routed top, the shift-mode tree balance measurement and
-  the hand-off views (Liberty and LEF of the top, SDC per mode) are not run yet.
+- Top `slack`: hold in `shift` at the data ports (-0.479 ns at slow, 114
+  endpoints), because the flow gave the ports the tester's budget only for the
+  test pins. A rebuild that gives every port that budget in the flow is the next
+  step.
+- Top `electrical`: one slew and four loads within 4% of their limits, left by the
+  last ECO round, and the 521 ADC ports, whose buffers stand inside the partition.
+  Sign-off reads the partition as a black box and cannot see them (a `tool:`
+  reason); `make port-buffers` stands in for it.
+- Flat timing fails at the ports and on the two clock windows (setup -0.378 ns,
+  hold -0.129 ns in `func`; port window 1.258 ns against 1.0 ns; shift window
+  1.770 ns against 1.2 ns). In the flat session the port budgets count from the
+  mean over both levels' registers, not the top's alone, and the two are not yet
+  reconciled (r12).
 
 ## Building
 
@@ -77,9 +85,16 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place-top` | top through placement with the partition views |
 | `make gds-part`, `make gds-top`, `make all` | routing, fill and GDS |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets held to the placed database |
+| `make handoff` | hand-off views of both levels under `build/handoff/` |
+| `make own-checks` | the project's own checks on the final layouts, with their fault cases |
+| `make signoff` | both levels from the sources, `signoff run` on each level, the own checks and the hand-off views |
 | `signoff run signoff/zsd_part.toml`, `signoff run signoff/zsd_top.toml` | sign-off of each level |
 
-Outputs go to `build/`. `NUM_CORES` sets the thread count (8 by default).
+Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
+default) and `SIGNOFF_THREADS` that of the sign-off runs (4). A whole
+`make signoff` should take about two and a half hours on 8 cores, an estimate
+from the stage times of r11 and r12 (the two flows about 80 minutes, the two
+sign-off runs about 45, the own checks about 20).
 
 ## Tests
 
@@ -87,7 +102,9 @@ The test command, which CI runs, is:
 
     bash scripts/ci.sh
 
-It runs the lock comparison, the bench and mutation checks of both levels, the
-four-state reset simulation with its fault case, the partition flow through scan stitching with its checks, `signoff run --early` on
-the placed partition and on the synthesized top, and the floorplan check with its
-deliberate fault case. It ends with a line `ci: N passed, N failed`.
+It runs the lock comparison, the bench, coverage and mutation checks of both
+levels, the four-state reset simulation with its fault case, the partition flow
+through scan stitching with its checks, `signoff run --early` on the placed
+partition and on the synthesized top, and the floorplan check with its fault
+case. It ends with a line `ci: N passed, N failed`. The layout checks need the
+routed levels and run under `make signoff`, not in CI.
