@@ -139,3 +139,13 @@ and detailed routing.
      - 0
      - 218,637
      - `r12_top_signoff.rst <r12_top_signoff.rst>`_
+   * - r13
+     - ``zsd_top``
+     - GDS, ECO, sign-off (not adopted)
+     - -0.017
+     - -0.017
+     - -0.036 (``shift``)
+     - 0
+     - 0
+     - 221,527
+     - `r13_top_shift_budgets.rst <r13_top_shift_budgets.rst>`_

@@ -44,10 +44,12 @@ Flow figures (``reports/final.rpt``, slow corner with sign-off's RC factor):
      - +0.138 ns
      - +0.052 ns
 
-``signoff run signoff/zsd_top.toml`` on this layout: 21 checks pass, among them
+``signoff run signoff/zsd_top.toml`` on this layout ends in SIGNOFF OPEN with 29
+checks passed (the first run counted 21, since eight pending rows of r09 no
+longer had anything to hold and failed as stale). The passing checks include
 DRC, LVS, antennas, routing, gate-level simulation of both netlists (BIST passing
-on all ten memories), equivalence, the RTL match, crossings, clocks, power and
-IR. Setup, hold, recovery and removal pass in ``func`` and ``bist`` at every corner.
+on all ten memories), equivalence, the RTL match, crossings, clocks, power, IR,
+levels and record. Setup, hold, recovery and removal pass in ``func`` and ``bist`` at every corner.
 Open:
 
 - ``slack``: hold in ``shift`` at the ports, -0.479 ns at slow (``ahb_hready`` to

@@ -17,11 +17,12 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks (r11, layout from commit dc99b81). The top is routed and
-streamed to GDS and passes DRC, LVS, gate-level simulation, equivalence, the RTL
-match, crossings, antennas and timing in `func` and `bist`; hold in `shift` at the
-ports and a few slew and load misses are open (r12). The RTL is frozen at
-commit 1c2f443. The run records are in [runs/](runs/index.rst), and the figures
+PASS with 28 checks (r11, layout from commit dc99b81). The top ends in SIGNOFF
+OPEN with 29 checks passed, DRC, LVS, gate-level simulation, equivalence, the RTL
+match, crossings, antennas and timing in `func` and `bist` among them; hold in
+`shift` at the ports and a few slew and load misses are open (r12, layout from
+commit edfe97c).
+The RTL is frozen at commit 1c2f443. The run records are in [runs/](runs/index.rst), and the figures
 below name the record they come from.
 
 | Target | Specification | Measured | Source |
@@ -40,7 +41,7 @@ below name the record they come from.
 | DRC, LVS | clean | clean at both levels | r11, r12 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r12 |
 | Scan | every chain shifts | 24 partition chains (887 to 888 flops) and 6 top chains (167 to 304) shift | `make scan-shift-top`, r12 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top open: `slack` (shift hold), `electrical` | r11, r12 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top OPEN (29 checks pass, `slack` and `electrical` open) | r11, r12 |
 
 Closed:
 
@@ -61,12 +62,20 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
 - Top `slack`: hold in `shift` at the data ports (-0.479 ns at slow, 114
   endpoints), because the flow gave the ports the tester's budget only for the
-  test pins. A rebuild that gives every port that budget in the flow is the next
-  step.
+  test pins. A rebuild that gave every port that budget (r13) took shift hold to
+  one endpoint at -0.036 ns, but left setup at -0.017 ns on one path and failed
+  gate-level simulation from one random start, so it was not adopted.
+- The partition's check in `flow_control` (`pending < SLOTS` on an accept) fired
+  at the first clock edge in r13's gate-level run from a random start. The likely
+  cause is a reset held from time zero, which never makes an edge, so that the
+  check samples registers before they are reset. The check must wait for a
+  sampled reset; that is an RTL change after the freeze, with r13 as its reason.
 - Top `electrical`: one slew and four loads within 4% of their limits, left by the
   last ECO round, and the 521 ADC ports, whose buffers stand inside the partition.
   Sign-off reads the partition as a black box and cannot see them (a `tool:`
   reason); `make port-buffers` stands in for it.
+- `make port-buffers` counts an antenna diode on a port net as a second load
+  (seen on `scan_en` in r13), where it should count only logic.
 - Flat timing fails at the ports and on the two clock windows (setup -0.378 ns,
   hold -0.129 ns in `func`; port window 1.258 ns against 1.0 ns; shift window
   1.770 ns against 1.2 ns). In the flat session the port budgets count from the

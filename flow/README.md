@@ -289,9 +289,10 @@ for the top).
 
 ## Routed partition
 
-The partition was routed with the settings above, from the RTL as it stood
-before `cm_sub.v` was added. Slack comes from the final report, with OpenRCX
-parasitics at both corners.
+This section records the first routed partition (r05 to r09), from the RTL as it
+stood before `cm_sub.v` was added and without the corner RC factors. The present
+partition and its ECO are in r11. Slack comes from the final report, with
+OpenRCX parasitics at both corners.
 
 | Stage | Slow setup (ns) | Slow TNS (ns) | Slow hold (ns) | Fast hold (ns) |
 | --- | --- | --- | --- | --- |
@@ -360,43 +361,17 @@ We fixed both in the floorplan scripts:
 
 Metal3 use fell from 77.1% to 47.5%. The global route itself now takes 35 s.
 
-The top then routed to the end, but it misses setup. Slack is at the slow
-corner unless marked, with placement parasitics after the tree, global-route
-parasitics at global route and OpenRCX parasitics at the end.
+The first routed top (r08) missed setup by 2.09 ns on the packer's header
+pointer update, which the RTL has since split with a register stage. The top of
+r12 is built from that RTL with the band registers spread, the corner RC factors
+and the ECO stage:
 
-| Stage | Setup (ns) | TNS (ns) | Hold slow (ns) | Hold fast (ns) |
-| --- | --- | --- | --- | --- |
-| first run, after the tree | -0.540 | -0.918 | -0.016 | +0.030 |
-| after the tree and repair | -0.269 | -0.310 | -0.064 | +0.039 |
-| global route, before repair | -0.256 | -1.051 | -0.658 | -0.429 |
-| global route, after both setup passes | +0.006 | 0 | +0.056 | -0.019 |
-| global route, after the antenna repair | -0.259 | -0.599 | -0.111 | -0.260 |
-| routed and extracted | -2.092 | -25.517 | -0.143 | +0.003 |
-
-| Item | Value |
-| --- | --- |
-| Cells (without fill) | 10,821, 208,632 um2 |
-| Router markers | 0 after the antenna round |
-| Antenna violations | 9 nets left after one round of 111 diodes |
-| Electrical violations | 7 slews up to 2.86 ns, 5 fanouts up to 14, 2 loads up to 0.40 pF |
-| Wire length | 2,379,720 um, 93,766 vias |
-| Run time at 8 threads | tree 68 s, global route 245 s, detailed route 519 s, fill 5 s, final 14 s |
-
-The paths that fail after routing are the packer's header pointer update
-(`u_packer.tag_part[10]` to `u_packer.header_ptr[10]`, -2.092 ns, 17 levels) and
-the bridge's read mux (`u_reg_bridge.held_addr[7]` to `held_rdata[31]`, -0.778
-ns). Both run through `_1` cells that drive 0.14 to 0.28 pF. The loss came in
-three steps after the repair at global route:
-
-- The antenna repair (254 jumpers and 37 diodes over five iterations) cost
-  0.27 ns.
-- The fanout pass after it works from placement parasitics and cost another
-  0.47 ns.
-- The diodes of the routed antenna round (111) and the extracted wires cost the
-  rest. Nothing repairs timing after detailed routing.
-
-We did not get to run the top again with timing repaired after the antenna
-repair.
+| Stage | Setup (ns) | Hold slow (ns) | Hold fast (ns) |
+| --- | --- | --- | --- |
+| after the tree and repair | -0.246 | -0.124 | +0.035 |
+| global route, repaired | -0.490 | +0.009 | -0.148 |
+| extracted, before the ECO | -1.026 | -0.129 | -0.062 |
+| final, after two ECO rounds | +0.232 | +0.138 | +0.052 |
 
 ## Open items
 
@@ -404,10 +379,6 @@ repair.
   (`cfg_write`, `cfg_addr`, `cfg_wdata`), so the band holds 387 registers instead
   of 504 and one copy drives all four partitions. It meets timing, but the
   stages no longer split the route per partition.
-- The routed partition and its abstract come from the RTL before `cm_sub.v`
-  was added. The partition's stages up to detailed placement have since been
-  run on the newer RTL, so `make all` routes the partition again and then
-  rebuilds the top from synthesis.
-- The top's register tree spreads from 4.6 to 5.9 ns at the slow corner. The
-  band registers are the earliest and the queue's read registers the latest.
-- Static IR drop and the TM2.bR measurement are not run yet.
+- Each ECO round reroutes the nets it touched, which moves the slack of nearby
+  paths by a few tens of picoseconds. The last round is not checked by another
+  extraction inside the stage, so its misses show only in the final report.
