@@ -7,6 +7,7 @@ from collections import Counter
 # Hold repair puts a delay cell in front of many input buffers, and that
 # cell isolates the port as well as a buffer.
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)$")
+DIODE = re.compile(r"sg13g2_antennanp$")
 LISTED = 5
 
 
@@ -216,7 +217,8 @@ def read_module(path, name):
 
 # CONNECTIVITY
 # Every pin on a net counts as a load of a port's net, as does an assign
-# that names the net, because the check only asks what the port meets.
+# that names the net, because the check only asks what the port meets. An
+# antenna diode is no load: it has no output and meets no logic.
 class Connections:
     def __init__(self, module, blocks):
         self.module = module
@@ -224,6 +226,8 @@ class Connections:
         self.loads = {}
         self.assigned = set()
         for number, (cell, name, pins) in enumerate(module.instances):
+            if DIODE.match(cell):
+                continue
             block = blocks.get(cell)
             for pin, references in pins:
                 bits = [bit for reference in references for bit in module.bits(reference)]

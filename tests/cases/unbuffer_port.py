@@ -26,21 +26,22 @@ def whole_lines(text, start, end):
 
 
 def input_buffer(module, connections, bit):
-    # The cells from the port to its input buffer, hold cells included
+    # The cells from the port up to the first logic, buffers and hold cells in
+    # a row, since a buffer left behind would still stand for the port's own
     chain = []
     net, driver = bit, None
     while True:
         loads = [load for load in connections.of(net) if load != driver]
         if len(loads) != 1 or net in connections.assigned or loads[0][1] != "A":
-            return None
+            return chain if chain and net not in connections.assigned else None
         number = loads[0][0]
         cell, _, pins = module.instances[number]
+        if not (port_buffers.BUFFER.match(cell) or HOLD.match(cell)):
+            return chain or None
         outputs = [bit for pin, references in pins if pin == "X" for reference in references for bit in module.bits(reference)]
-        if len(outputs) != 1 or outputs[0].endswith("]") or not (port_buffers.BUFFER.match(cell) or HOLD.match(cell)):
+        if len(outputs) != 1 or outputs[0].endswith("]"):
             return None
         chain.append((number, outputs[0]))
-        if port_buffers.BUFFER.match(cell):
-            return chain
         net, driver = outputs[0], (number, "X")
 
 
