@@ -74,8 +74,6 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   last ECO round, and the 521 ADC ports, whose buffers stand inside the partition.
   Sign-off reads the partition as a black box and cannot see them (a `tool:`
   reason); `make port-buffers` stands in for it.
-- `make port-buffers` counts an antenna diode on a port net as a second load
-  (seen on `scan_en` in r13), where it should count only logic.
 - Flat timing fails at the ports and on the two clock windows (setup -0.378 ns,
   hold -0.129 ns in `func`; port window 1.258 ns against 1.0 ns; shift window
   1.770 ns against 1.2 ns). In the flat session the port budgets count from the
