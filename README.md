@@ -67,9 +67,11 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   gate-level simulation from one random start, so it was not adopted.
 - The partition's check in `flow_control` (`pending < SLOTS` on an accept) fired
   at the first clock edge in r13's gate-level run from a random start. The likely
-  cause is a reset held from time zero, which never makes an edge, so that the
-  check samples registers before they are reset. The check must wait for a
-  sampled reset; that is an RTL change after the freeze, with r13 as its reason.
+  cause is a reset held low from time zero, which makes no edge, so that the
+  partition's asynchronously reset registers keep their random values until the
+  first clock edge, where the check samples them. Neither the check nor the
+  bench's reset sequence allows for that yet; a change to the check is an RTL
+  change after the freeze, with r13 as its reason.
 - Top `electrical`: one slew and four loads within 4% of their limits, left by the
   last ECO round, and the 521 ADC ports, whose buffers stand inside the partition.
   Sign-off reads the partition as a black box and cannot see them (a `tool:`
