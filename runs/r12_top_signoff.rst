@@ -72,3 +72,30 @@ both levels, which the partitions' 21,000 registers set 0.3 to 0.6 ns ahead of
 the top's own mean. The level-by-level runs count from the top's registers, as
 the specification defines the budgets. The two references are not reconciled
 yet, so the flat figures at the ports are listed and not explained further.
+
+The project's own checks on this layout and the partition of r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift-part``, ``make scan-shift-top``
+     - pass: 6 partition chains of 887 to 888 flops, and at the top 24 partition
+       chains and 6 own chains of 167 to 304 flops shift
+   * - ``make port-buffers``
+     - pass: 520 ADC ports reach one partition pin each, 130 partition inputs
+       meet one buffer each, 99 other top inputs meet one buffer each
+   * - ``make tm2-spacing``
+     - pass: 38 TopMetal2 shapes, none wider than 5 um, 15 um between the
+       closest parallel runs
+   * - ``make four-state``
+     - pass: no control output unknown after reset (673 samples)
+   * - ``make flat-timing``
+     - fails, with the figures above
+   * - ``make handoff``
+     - both levels' views written; the top's Liberty views carry insertion
+       delays of 4.557 ns (``core_clk``) and 5.287 ns (``fab_clk``) at slow
+
+``make signoff`` was not run end to end from a clean checkout in this pass; its
+parts were run one by one as listed here and in r11.
