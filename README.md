@@ -76,6 +76,8 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   last ECO round, and the 521 ADC ports, whose buffers stand inside the partition.
   Sign-off reads the partition as a black box and cannot see them (a `tool:`
   reason); `make port-buffers` stands in for it.
+- `make signoff` has not been run end to end from a clean checkout; its parts
+  were run one by one (r11, r12).
 - Flat timing fails at the ports and on the two clock windows (setup -0.378 ns,
   hold -0.129 ns in `func`; port window 1.258 ns against 1.0 ns; shift window
   1.770 ns against 1.2 ns). In the flat session the port budgets count from the
