@@ -21,14 +21,13 @@ PASS with 28 checks (r11, layout from commit dc99b81). The top ends in SIGNOFF
 OPEN with 29 checks passed, DRC, LVS, gate-level simulation, equivalence, the RTL
 match, crossings, antennas and timing in `func` and `bist` among them; hold in
 `shift` at the ports and a few slew and load misses are open (r12, layout from
-commit edfe97c).
-The RTL is frozen at commit 1c2f443. The run records are in [runs/](runs/index.rst), and the figures
-below name the record they come from.
+commit edfe97c). The RTL is frozen at commit 1c2f443. The run records are in
+[runs/](runs/index.rst), and the figures below name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.008 ns; top +0.156 ns | r11, r12 |
-| Hold, every mode and corner | >= 0 | partition +0.055 ns; top +0.000 or better in `func` and `bist`, -0.479 ns in `shift` at slow | r11, r12 |
+| Hold, every mode and corner | >= 0 | partition +0.055 ns; top +0.054 ns in `func` and `bist` (fast), -0.479 ns in `shift` (slow) | r11, r12 |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
 | Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r12 |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 20,055 synthesized in the flow, 26,191 placed with tree and repair | r01, r11 |
