@@ -41,16 +41,14 @@ zero that the flow's final report showed at -0.156 ns (sign-off: -0.036 ns).
 
 The gate-level failure is an assertion in the partition's RTL, which the top's
 gate-level run simulates as RTL. From random start 3 every run stops at the
-first clock edge in ``u_part0.u_flow_control`` (``pending < SLOTS`` with
-``accept`` set). A probe showed the partition's ``rst_n`` port at 0 and
-``trig_accept`` at 0 from 1 ns on, while the check still fired. The likely cause,
-not yet confirmed by a trace inside the partition: in that start the top's reset
-synchronizer begins at 0, so the partition's reset never falls, and its
-asynchronously reset registers (its own one-stage synchronizer and ``accept``)
-keep their random values until the first clock edge, where the check samples
-them. The
-layout of r12 starts from another random state and passes. The check, not the
-logic, is at fault, and it is listed as an open item of the RTL.
+first clock edge in ``u_part0.u_flow_control`` (``pending < SLOTS`` on an accept).
+A probe bound into the bench showed the cause from time zero on: the partition's
+``rst_n`` port is already 0, so it never falls, while its one-stage reset
+synchronizer output is 1, its ``accept`` register 1 and ``pending`` 10, all random.
+The asynchronously reset registers are cleared only at the first clock edge,
+where the check samples them. The layout of r12 starts from another random state
+and passes. The check and the bench's reset sequence, not the logic, are at
+fault, and the item is open for the RTL.
 
 The own check ``make port-buffers`` also failed on this layout, because
 ``scan_en`` drives an antenna diode beside its hold buffer, and the check counts

@@ -65,9 +65,9 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   one endpoint at -0.036 ns, but left setup at -0.017 ns on one path and failed
   gate-level simulation from one random start, so it was not adopted.
 - The partition's check in `flow_control` (`pending < SLOTS` on an accept) fired
-  at the first clock edge in r13's gate-level run from a random start. The likely
-  cause is a reset held low from time zero, which makes no edge, so that the
-  partition's asynchronously reset registers keep their random values until the
+  at the first clock edge in r13's gate-level run from a random start. A probe
+  showed the cause: the partition's reset is low from time zero and makes no
+  edge, so its asynchronously reset registers keep their random values until the
   first clock edge, where the check samples them. Neither the check nor the
   bench's reset sequence allows for that yet; a change to the check is an RTL
   change after the freeze, with r13 as its reason.
