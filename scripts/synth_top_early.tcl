@@ -6,12 +6,12 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # BLACK BOXES
 read_liberty -lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -lib $sram/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_verilog -lib -sv -Irtl/common rtl/part/zsd_part.v
+read_verilog -lib -sv -DSYNTHESIS -Irtl/common rtl/part/zsd_part.v
 read_liberty -lib $lib
 
 # TOP RTL
 foreach file [glob rtl/common/*.v rtl/top/*.v] {
-  read_verilog -sv -Irtl/common $file
+  read_verilog -sv -DSYNTHESIS -Irtl/common $file
 }
 hierarchy -check -top zsd_top
 

@@ -118,12 +118,25 @@ module bank_port (
     rd_data <= read_bank_d2 ? read_data1 : read_data0;
   end
 
+`ifndef SYNTHESIS
+  // A simulation from a random start can hold rst_n at 0 from time zero, with
+  // no edge, and the asynchronously reset registers then keep their random
+  // values until the first clock edge. The checks start after an edge that
+  // finds this block in reset.
+  reg seen_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      seen_reset <= 1'b1;
+  end
+
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && read_valid && !read_bank)
+    if (seen_reset && rst_n && read_valid && !read_bank)
       assert (bank0_men && bank0_ren && !bank0_wen && bank0_addr == read_addr[9:1]);
-    if (rst_n && read_valid && read_bank)
+    if (seen_reset && rst_n && read_valid && read_bank)
       assert (bank1_men && bank1_ren && !bank1_wen && bank1_addr == read_addr[9:1]);
   end
+`endif
 
 endmodule

@@ -151,10 +151,23 @@ module beat_in #(
       assign chunk_last  = out_last;
       assign chunk_data  = out_data;
 
+`ifndef SYNTHESIS
+      // A simulation from a random start can hold rst_n at 0 from time zero,
+      // with no edge, and the asynchronously reset registers then keep their
+      // random values until the first clock edge. The check starts after an
+      // edge that finds this block in reset.
+      reg seen_reset = 1'b0;
+
       always @(posedge clk) begin
-        if (rst_n && beat_taken)
+        if (!rst_n)
+          seen_reset <= 1'b1;
+      end
+
+      always @(posedge clk) begin
+        if (seen_reset && rst_n && beat_taken)
           assert (stored < BEATS || release_beat);
       end
+`endif
     end
   endgenerate
 

@@ -140,16 +140,29 @@ module event_fifo #(
   assign head_clusters    = all_clusters[5*head_ptr +: 5];
   assign head_words       = all_words[6*head_ptr +: 6];
 
+`ifndef SYNTHESIS
+  // A simulation from a random start can hold rst_n at 0 from time zero, with
+  // no edge, and the asynchronously reset registers then keep their random
+  // values until the first clock edge. The checks start after an edge that
+  // finds this block in reset.
+  reg seen_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      seen_reset <= 1'b1;
+  end
+
   // CHECKS
   // room keeps accepted but uncommitted events within EVENT_SLOTS, so an entry
   // is always free by the time its event arrives.
   always @(posedge clk) begin
-    if (rst_n && amp_valid && amp_index == 2'd0)
+    if (seen_reset && rst_n && amp_valid && amp_index == 2'd0)
       assert (!ready[amp_ptr]);
-    if (rst_n && info_valid)
+    if (seen_reset && rst_n && info_valid)
       assert (!ready[info_ptr]);
-    if (rst_n && pop)
+    if (seen_reset && rst_n && pop)
       assert (ready[head_ptr]);
   end
+`endif
 
 endmodule

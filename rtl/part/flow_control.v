@@ -64,10 +64,23 @@ module flow_control #(
       room <= events_fit && words_fit;
   end
 
+`ifndef SYNTHESIS
+  // A simulation from a random start can hold rst_n at 0 from time zero, with
+  // no edge, and the asynchronously reset registers then keep their random
+  // values until the first clock edge. The checks start after an edge that
+  // finds this block in reset.
+  reg seen_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      seen_reset <= 1'b1;
+  end
+
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && accept)
+    if (seen_reset && rst_n && accept)
       assert ({7'd0, pending} < SLOTS && used <= BUFFER_WORDS);
   end
+`endif
 
 endmodule

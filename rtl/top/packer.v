@@ -357,7 +357,24 @@ module packer (
       end else if (fifo_pop & ~data_issue) begin
         credit <= credit + 4'd1;
       end
+    end
+  end
 
+`ifndef SYNTHESIS
+  // A simulation from a random start can hold rst_n at 0 from time zero, with
+  // no edge, and the asynchronously reset registers then keep their random
+  // values until the first clock edge. The checks start after an edge that
+  // finds this block in reset.
+  reg seen_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      seen_reset <= 1'b1;
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (seen_reset && rst_n) begin
       // Credits, FIFO words and data reads in flight always add up to the depth
       assert (!(fifo_push && (fifo_count == FIFO_DEPTH)));
       assert (!(fifo_pop && (fifo_count == 4'd0)));
@@ -371,6 +388,7 @@ module packer (
       assert (!header_return || (collecting && !header_back[header_return_part]));
     end
   end
+`endif
 
   always @(posedge clk) begin
     if (fifo_push) begin
