@@ -118,6 +118,30 @@ if {$mode eq "flow"} {
     port_budget input scan_clk 20.0 [get_ports {test_mode scan_en scan_in[*]}]
     port_budget output scan_clk 20.0 [get_ports {scan_out[*]}]
 
+    # Every other data port, the resets included, also gets the tester's
+    # budget on top of its functional one, so that the flow repairs the shift
+    # hold at the ports, which the functional budgets do not show (r12:
+    # -0.479 ns at slow from ahb_hready into the fabric registers, whose tree
+    # arrives 1.4 ns after the reference register in shift).
+    set clock_ports [get_ports {core_clk fab_clk scan_clk}]
+    set test_ports [get_ports {test_mode scan_en scan_in[*]}]
+    set shift_inputs {}
+    foreach port [all_inputs] {
+        if {$port ni $clock_ports && $port ni $test_ports} {
+            lappend shift_inputs $port
+        }
+    }
+    set shift_outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_name $port]]} {
+            lappend shift_outputs $port
+        }
+    }
+    set_input_delay {*}$::reference(scan_clk) -max 20.0 -add_delay $shift_inputs
+    set_input_delay {*}$::reference(scan_clk) -min 0.0 -add_delay $shift_inputs
+    set_output_delay {*}$::reference(scan_clk) -max 20.0 -add_delay $shift_outputs
+    set_output_delay {*}$::reference(scan_clk) -min 0.0 -add_delay $shift_outputs
+
     # The flow also gets the functional budgets of scan_out, so that hold
     # buffers for shift do not go on it at the cost of func setup.
     set_output_delay {*}$::reference(core_clk) -max 4.2 -add_delay $core_scan_out
@@ -131,15 +155,11 @@ if {$mode in {func bist}} {
 }
 
 # RESETS
-# In the flow the exceptions below cover the functional clocks only, and the
-# resets also get the tester's budget on scan_clk, so that the shift paths
-# through the same pins get hold and removal repair.
+# In the flow the exceptions below cover the functional clocks only, so that
+# the shift paths through the same pins, which have the tester's budget on
+# scan_clk there (SCAN above), get hold and removal repair.
 if {$mode in {func bist flow}} {
     set functional_clocks [get_clocks {core_clk fab_clk}]
-}
-if {$mode eq "flow"} {
-    set_input_delay {*}$::reference(scan_clk) -max 20.0 -add_delay [get_ports {core_rst_n fab_rst_n}]
-    set_input_delay {*}$::reference(scan_clk) -min 0.0 -add_delay [get_ports {core_rst_n fab_rst_n}]
 }
 if {$mode in {func bist flow}} {
     # core_rst_n has no clock. It is bounded to one core period from the pin

@@ -82,6 +82,67 @@ proc reset_buffers {port} {
   return $found
 }
 
+# DRIVER SIZING
+# repair_design left the same few slew and load misses on the extracted wires
+# round after round in the top (r12 and r13: a configuration register's Q at
+# 615 fF against 600 fF, repeaters at 310 to 360 fF against 300 fF, and an
+# SRAM's A_REN at 0.616 ns against 0.595 ns). Each pin that the round's
+# electrical report still lists after repair_design takes its driver one drive
+# strength up, within the driver's own family of cells.
+proc upsize_drivers {round} {
+  set report $::env(BUILD_DIR)/reports/eco_round_${round}_repaired.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set drivers [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      if {[string match "*VIOLATED*" $line]} {
+        error "eco: unread line in $report: $line"
+      }
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "eco: no pin $name from $report"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  set upsized 0
+  foreach {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    set next ""
+    foreach lib_cell [get_lib_cells -quiet ${family}*] {
+      set candidate [get_name $lib_cell]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $candidate]} {
+          set barred 1
+        }
+      }
+      if {!$barred && [regexp "^${family}(\[0-9\]+)\$" $candidate -> other] && $other > $size
+          && ($next eq "" || $other < [regsub "^$family" $next ""])} {
+        set next $candidate
+      }
+    }
+    if {$next ne ""} {
+      replace_cell $cell $next
+      incr upsized
+    }
+  }
+  puts "eco round $round: [dict size $drivers] drivers of slew or load misses after repair_design, $upsized taken one size up"
+}
+
 define_process_corner -ext_model_index 0 X
 set database $::env(IN_DB)
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
@@ -105,8 +166,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # since find_timing_paths crashed on the top (Path::vertex). One deep event
   # FIFO path of the partition missed by 0.03 to 0.07 ns after sizing and
   # rerouting, with its capture clock 0.34 ns ahead of the launch.
+  # Only the first ECO_SKEW_ROUNDS rounds add skew: a skewed register's hold
+  # is read on estimated wires until the next round's extraction, and the
+  # top's third and last round of r13 took the hold at out_ready to -0.036 ns
+  # at fast with 24 such buffers.
   set skewed 0
-  foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*"] {
+  foreach cell [expr {$round <= $::env(ECO_SKEW_ROUNDS) ? [get_cells -filter "ref_name =~ sg13g2_*df*"] : {}}] {
     set name [get_full_name $cell]
     set data [get_pins -quiet $name/D]
     set clock_pin [get_pins -quiet $name/CLK]
@@ -151,6 +216,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    if {$::env(ECO_UPSIZE)} {
+      upsize_drivers $round
+    }
   }
 
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100

@@ -123,14 +123,21 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # ECO
 # Rounds of repair on the extracted wires of the routed database, for the
 # last slew, load, setup and hold misses (margins in percent and ns).
-export ECO_ROUNDS       = 2
+# With the tester's budget on every port in the flow (r13), three rounds read
+# -0.792, -0.139 and -0.329 ns of setup at slow, each round's rerouting moving
+# nearby paths by up to 0.2 ns: four rounds, with that much setup margin, and
+# useful skew in the first two only.
+export ECO_ROUNDS       = 4
 # A load miss of 321 fF against 300 fF came back after the last round's
-# rerouting with 10%.
+# rerouting with 10%. Misses that repair_design leaves take their driver one
+# size up (ECO_UPSIZE).
 export ECO_SLEW_MARGIN  = 20
-export ECO_SETUP_MARGIN = 0.05
+export ECO_UPSIZE       = 1
+export ECO_SETUP_MARGIN = 0.15
 export ECO_SETUP_BUFFERING = 1
 export ECO_SKEW_BUFFER  = sg13g2_buf_2
 export ECO_SKEW_ROOM    = 0.15
+export ECO_SKEW_ROUNDS  = 2
 export ECO_CLOCK_SLEW   = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_RESET_PORTS  = core_rst_n fab_rst_n

@@ -132,13 +132,16 @@ Sign-off times the slow corner with the extraction's capacitance scaled by
 final SPEF files take the same factors (`RC_CAP_SCALE`), so that repair aims at
 the slack that sign-off reads.
 
-After detailed routing, stage `13_eco` repairs the routed database in up to two
-rounds (`ECO_ROUNDS`). Each round extracts the database in a session of its own,
+After detailed routing, stage `13_eco` repairs the routed database in up to
+`ECO_ROUNDS` rounds (two in the partition, four in the top). Each round extracts the database in a session of its own,
 since extraction rewrites the router's wires in memory and the router then
 refuses them (DRT-1010), and stops if nothing misses. Otherwise slew and load
 are repaired on the extracted wires. A register whose setup misses gets a
 `sg13g2_buf_2` in front of its clock pin where its outgoing paths and its hold
-have 0.15 ns to spare (`ECO_SKEW_ROOM`). Hold and setup are repaired next, the
+have 0.15 ns to spare (`ECO_SKEW_ROOM`), in the first `ECO_SKEW_ROUNDS` rounds
+only, since a skewed register's hold is read on estimated wires until the next
+round's extraction (r13: the top's third round took an input hold below zero
+with 24 such buffers). Hold and setup are repaired next, the
 buffers of a reset tree whose recovery misses are taken up to `sg13g2_buf_4`,
 and only new and resized cells are legalized. In the partition setup is
 repaired by sizing and pin swaps only (`ECO_SETUP_BUFFERING`), because the
@@ -146,7 +149,11 @@ rebuffering stopped on a net of the event FIFO (RSZ-0074). The wires of every ne
 routed again. `repair_design` runs only for slew and load misses, because the
 antenna diodes count as loads in the fanout limit, and buffering one of those
 nets put a `sg13g2_buf_1` into the partition's reset tree and cost 0.45 ns of
-recovery.
+recovery. In the top (`ECO_UPSIZE`), each slew or load miss that
+`repair_design` leaves takes its driver one drive strength up within its own
+family of cells, outside `DONT_USE_CELLS`; the list of such misses goes to
+`reports/eco_round_N_repaired.rpt`, and a line of it that the script cannot
+read stops the stage.
 
 Only plain fill cells are placed (`sg13g2_fill_8` to `_1`), since the kit's
 decap cells break M1.b. The database and the DEF are written before
