@@ -3,7 +3,16 @@ source $::env(SCRIPTS)/open.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
-global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$routability
+# The timing-driven iterations run repair_design and keep its buffers once the
+# overflow is below PLACE_KEEP_RESIZE (the tool's default when unset). In the
+# top they added 15% of cell area before 9_repair buffered the same long nets
+# again, and the column did not route (global route: 115,085 overflows after
+# 50 iterations). With 0 the repair only weights the nets.
+set keep_resize {}
+if {[info exists ::env(PLACE_KEEP_RESIZE)] && $::env(PLACE_KEEP_RESIZE) ne ""} {
+  set keep_resize [list -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)]
+}
+global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$routability {*}$keep_resize
 
 # Cells fixed by the floorplan and hard blockages over rows only steer global
 # placement. They are released now, for repair and legalization.

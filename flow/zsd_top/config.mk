@@ -81,6 +81,8 @@ export PLACE_DENSITY = 0.60
 # inflated the column logic up to a density of 0.99 and left setup 8 ns short.
 # The column routes without it.
 export PLACE_ROUTABILITY = 0
+# Buffers of the timing-driven placement are not kept (see global_place.tcl).
+export PLACE_KEEP_RESIZE = 0
 
 # SCAN
 export SCAN_CHAINS   = 6
