@@ -60,8 +60,16 @@ proc port_budget {direction clock delay ports} {
     set_${direction}_delay {*}$::reference($clock) -min 0.0 $ports
 }
 
+# The budgets count from the register nearest the mean clock arrival at this
+# level's own registers. The flat timing run across both levels also times the
+# partitions' registers, which would move that mean, so it names its reference
+# register in ::port_reference_proc, chosen among the top's registers only.
 foreach clock $clocks {
-    set ::reference($clock) [at_mean_arrival $clock]
+    if {[info exists ::port_reference_proc]} {
+        set ::reference($clock) [$::port_reference_proc $clock]
+    } else {
+        set ::reference($clock) [at_mean_arrival $clock]
+    }
 }
 
 if {$mode in {func bist flow}} {

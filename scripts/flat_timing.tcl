@@ -128,6 +128,59 @@ proc read_parasitics {reads} {
 
 read_parasitics $spef_reads
 
+# PORT BUDGET REFERENCE
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival at the top's own registers, as in the top's sign-off, where the
+# partitions are black boxes. Here the partitions' registers are in the
+# session, and their tree leads the top's, so the reference is chosen among
+# the registers outside the partition instances.
+proc top_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $pins]} {
+        fail "no register arrival for $clock, so no port budget reference"
+    }
+    set own {}
+    set times {}
+    dict for {pin corners} $pins {
+        if {[regexp {^u_part[0-9]+/} [get_full_name [$pin instance]]]} {
+            continue
+        }
+        dict set own $pin $corners
+        dict for {at time} $corners {
+            dict lappend times $at $time
+        }
+    }
+    if {![dict size $own]} {
+        fail "$clock reaches no register of the top outside the partitions"
+    }
+    set means {}
+    dict for {at values} $times {
+        dict set means $at [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} {
+            continue
+        }
+        set off 0
+        dict for {at time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $means $at]))}]
+        }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        fail "$clock reaches every top register inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts "port budget reference for $clock: $label, [format %.3f [expr {$off * 1e9}]] ns from the mean of\
+      [dict size $own] top registers"
+    return [list -clock $name -reference_pin $pin]
+}
+if {$design eq "zsd_top"} {
+    set ::port_reference_proc top_reference
+}
+
 # CONSTRAINTS
 # The SDC asks for the mean clock arrival, so it needs the parasitics and a
 # propagated tree. The SPEF is read again afterwards because the timer keeps
