@@ -228,14 +228,22 @@ signoff-part: gds-part abstract-part
 signoff-top: gds-top signoff-part
 	signoff run signoff/zsd_top.toml -j $(SIGNOFF_THREADS)
 
+# Every own check runs, also after one of them has failed; the target fails at
+# the end and names each check that failed.
+OWN_CHECKS = check-floorplan-part check-floorplan-top check-floorplan-faults \
+             port-buffers port-buffers-faults \
+             scan-shift-part scan-shift-top scan-shift-faults \
+             four-state four-state-faults \
+             flat-timing flat-timing-faults clock-arrival-faults \
+             tm2-spacing tm2-spacing-faults handoff-faults
+
 own-checks: gds-top
-	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-top check-floorplan-faults
-	$(MAKE) --no-print-directory port-buffers port-buffers-faults
-	$(MAKE) --no-print-directory scan-shift-part scan-shift-top scan-shift-faults
-	$(MAKE) --no-print-directory four-state four-state-faults
-	$(MAKE) --no-print-directory flat-timing flat-timing-faults clock-arrival-faults
-	$(MAKE) --no-print-directory tm2-spacing tm2-spacing-faults
-	$(MAKE) --no-print-directory handoff-faults
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all $(words $(OWN_CHECKS)) passed"
 
 signoff: signoff-top own-checks handoff
 
