@@ -127,9 +127,11 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # last slew, load, setup and hold misses (margins in percent and ns).
 # With the tester's budget on every port in the flow (r13), three rounds read
 # -0.792, -0.139 and -0.329 ns of setup at slow, each round's rerouting moving
-# nearby paths by up to 0.2 ns: four rounds, with that much setup margin, and
-# useful skew in the first two only.
-export ECO_ROUNDS       = 4
+# nearby paths by up to 0.2 ns, hence the setup margin. One round: in r14 the
+# first round rerouted 1,132 nets and its detailed routing and antenna repair
+# took about 45 minutes at 8 threads, and its result read -0.004 ns of setup
+# at slow and +0.048 ns of hold at fast on the next extraction.
+export ECO_ROUNDS       = 1
 # A load miss of 321 fF against 300 fF came back after the last round's
 # rerouting with 10%. Misses that repair_design leaves take their driver one
 # size up (ECO_UPSIZE).
