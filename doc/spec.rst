@@ -34,7 +34,10 @@ the core domain behind ``reg_bridge``, and partition registers are reached from
 there over the ``cfg_`` bus.
 
 The RTL is frozen at commit 1c2f443. A later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, and the commit names it.
+from a report, a review or a failing test, and the commit names it. Changes
+since the freeze: bf0531d (simulation checks start after a clock edge in reset;
+reason: r13's gate-level run stopped from a random start; the synthesized logic
+is unchanged).
 
 Levels and modes
 ----------------

@@ -149,3 +149,33 @@ and detailed routing.
      - 0
      - 221,527
      - `r13_top_shift_budgets.rst <r13_top_shift_budgets.rst>`_
+   * - r14
+     - ``zsd_part``
+     - clean build, GDS, sign-off
+     - +0.140
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 609,160
+     - `r14_clean_build.rst <r14_clean_build.rst>`_
+   * - r14
+     - ``zsd_top``
+     - global route (failed, 115,085 overflows)
+     - 
+     - 
+     - 
+     - 115,085
+     - 
+     - 
+     - `r14_clean_build.rst <r14_clean_build.rst>`_
+   * - r14a
+     - ``zsd_top``
+     - GDS, one ECO round, sign-off
+     - -0.004
+     - -0.008
+     - -0.018 (``shift``)
+     - 0
+     - 0
+     - 213,750
+     - `r14_clean_build.rst <r14_clean_build.rst>`_

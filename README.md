@@ -16,72 +16,79 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+Figures below come from run r14: `make signoff` in a fresh clone of commit
+3307be9, continued at f2c5514 for the top and with one ECO round as in ef4d7a0
+(layout of ef4d7a0; details in [runs/r14_clean_build.rst](runs/r14_clean_build.rst)).
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks (r11, layout from commit dc99b81). The top ends in SIGNOFF
-OPEN with 29 checks passed, DRC, LVS, gate-level simulation, equivalence, the RTL
-match, crossings, antennas and timing in `func` and `bist` among them; hold in
-`shift` at the ports and a few slew and load misses are open (r12, layout from
-commit edfe97c). The RTL is frozen at commit 1c2f443. The run records are in
-[runs/](runs/index.rst), and the figures below name the record they come from.
+PASS with 28 checks, twice on the same layout. The top passes 26 checks, DRC,
+LVS, gate-level simulation of both netlists, equivalence, the RTL match,
+crossings, clocks and IR among them; `slack`, `electrical` and `antenna` are
+open by small margins (below). The RTL is frozen at commit 1c2f443; one change
+after it (bf0531d, simulation checks only) names its reason, r13's gate-level
+stop. The run records are in [runs/](runs/index.rst), and the figures name the
+record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.008 ns; top +0.156 ns | r11, r12 |
-| Hold, every mode and corner | >= 0 | partition +0.055 ns; top +0.054 ns in `func` and `bist` (fast), -0.479 ns in `shift` (slow) | r11, r12 |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top -0.004 ns (2 endpoints) | r14 |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top -0.018 ns in `shift` at slow (1 endpoint), removal -0.012 ns (2 endpoints); r12 read -0.479 ns at 114 endpoints | r14 |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r12 |
-| Partition size | about 16,000 cells | 16,070 (Yosys count), 20,055 synthesized in the flow, 26,191 placed with tree and repair | r01, r11 |
-| Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,710 synthesized in the flow | r01, r12 |
-| Utilization | 52% partition, 50% top | 52.1%, 51.1% at placement | r03, r10 |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r14 |
+| Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r14 |
+| Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r14 |
+| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 45.4% at placement, outside 50% +/- 3 points | r03, r14 |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r11, r12 |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r12 |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r12 |
-| DRC, LVS | clean | clean at both levels | r11, r12 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r12 |
-| Scan | every chain shifts | 24 partition chains (887 to 888 flops) and 6 top chains (167 to 304) shift | `make scan-shift-top`, r12 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top OPEN (29 checks pass, `slack` and `electrical` open) | r11, r12 |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r14 |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r14 |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r14 |
+| DRC, LVS | clean | clean at both levels | r14 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r14 |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r14 |
+| Flat timing windows | port 1.0 ns, shift 1.2 ns | port 1.225 ns, shift 2.013 ns | `make flat-timing`, r14 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 26 checks pass, `slack`, `electrical`, `antenna` open | r14 |
 
 Closed:
 
 - Specification, interface note, design review table, reference model and
-  testbench (11 runs, all passing on the RTL and on both netlists of each level),
-  mutation and coverage bars.
+  testbench (all tests passing on the RTL and on both netlists of each level),
+  mutation and coverage bars, coverage in CI.
 - Both levels placed, routed and streamed to GDS with scan chains and clock
   trees, an ECO stage on the extracted routed database, and hand-off views
   (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
   mode).
+- `make signoff` from a clean checkout built and signed off the partition
+  (r14); the top then stopped at global route, which led to the placement
+  change of f2c5514.
+- The partition check that stopped r13's gate-level run from a random start:
+  the simulation checks now start after a clock edge in reset (bf0531d).
 - Our own checks, each with a fault case that must fail: the floorplan and scan
   targets, the port buffers behind the ADC ports, the scan shift simulation on
   both final netlists, the four-state reset simulation, flat timing with the
   clock arrival report across both levels, the TopMetal2 spacing and the hand-off
-  SDC writer.
+  SDC and Liberty writers. `make own-checks` runs all of them and names each one
+  that fails.
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
-- Top `slack`: hold in `shift` at the data ports (-0.479 ns at slow, 114
-  endpoints), because the flow gave the ports the tester's budget only for the
-  test pins. A rebuild that gave every port that budget (r13) took shift hold to
-  one endpoint at -0.036 ns, but left setup at -0.017 ns on one path and failed
-  gate-level simulation from one random start, so it was not adopted.
-- The partition's check in `flow_control` (`pending < SLOTS` on an accept) fired
-  at the first clock edge in r13's gate-level run from a random start. A probe
-  showed the cause: the partition's reset is low from time zero and makes no
-  edge, so its asynchronously reset registers keep their random values until the
-  first clock edge, where the check samples them. Neither the check nor the
-  bench's reset sequence allows for that yet; a change to the check is an RTL
-  change after the freeze, with r13 as its reason.
-- Top `electrical`: one slew and four loads within 4% of their limits, left by the
-  last ECO round, and the 521 ADC ports, whose buffers stand inside the partition.
-  Sign-off reads the partition as a black box and cannot see them (a `tool:`
-  reason); `make port-buffers` stands in for it.
-- `make signoff` has not been run end to end from a clean checkout; its parts
-  were run one by one (r11, r12).
-- Flat timing fails at the ports and on the two clock windows (setup -0.378 ns,
-  hold -0.129 ns in `func`; port window 1.258 ns against 1.0 ns; shift window
-  1.770 ns against 1.2 ns). In the flat session the port budgets count from the
-  mean over both levels' registers, not the top's alone, and the two are not yet
-  reconciled (r12).
+- Top `slack`: setup -0.004 ns at slow (2 endpoints, `u_ptr_band0` to
+  `u_packer.rel_ptr`), and in `shift` hold -0.018 ns at `ahb_hready` and removal
+  -0.012 ns at `core_rst_n`. The flow runs one ECO round, since a round reroutes
+  over a thousand nets and took about 45 minutes; the stopped second round
+  would have changed 22 cells.
+- Top `electrical`: one load at 302 fF against 300 fF, and the 521 ADC ports,
+  whose buffers stand inside the partition. Sign-off reads the partition as a
+  black box and cannot see them (a `tool:` reason, tried again with signoff
+  1.6d); `make port-buffers` stands in for it.
+- Top `antenna`: three nets at hold buffer inputs on Metal3 over the ratio of
+  200, left by the ECO round's antenna repair.
+- Top utilization at placement is 45.4%, outside the planned 50% +/- 3 points,
+  since the placer's buffers are no longer kept; the die was not resized.
+- Flat timing fails on the two clock windows (port 1.225 ns against 1.0 ns,
+  shift 2.013 ns against 1.2 ns) and on the top's own small setup and shift hold
+  misses above. The windows' make-up beyond the planned 0.6 ns partition lead
+  has not been analysed.
+- `make signoff` has not yet run from a clean checkout to the end in one piece:
+  the top of r14 went on from the first attempt's partition after f2c5514.
 
 ## Building
 
@@ -102,9 +109,10 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
 default) and `SIGNOFF_THREADS` that of the sign-off runs (4). A whole
-`make signoff` should take about two and a half hours on 8 cores, an estimate
-from the stage times of r11 and r12 (the two flows about 80 minutes, the two
-sign-off runs about 45, the own checks about 20).
+`make signoff` takes about three hours on 8 cores, from the stage times of r14
+(the partition flow about 30 minutes, the top flow about 90 with detailed
+routing at 29 and the ECO round at 45, each sign-off run about 30, the own
+checks about 20).
 
 ## Tests
 

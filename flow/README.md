@@ -133,7 +133,8 @@ final SPEF files take the same factors (`RC_CAP_SCALE`), so that repair aims at
 the slack that sign-off reads.
 
 After detailed routing, stage `13_eco` repairs the routed database in up to
-`ECO_ROUNDS` rounds (two in the partition, four in the top). Each round extracts the database in a session of its own,
+`ECO_ROUNDS` rounds (two in the partition, one in the top, where a round
+reroutes over a thousand nets and took about 45 minutes in r14). Each round extracts the database in a session of its own,
 since extraction rewrites the router's wires in memory and the router then
 refuses them (DRT-1010), and stops if nothing misses. Otherwise slew and load
 are repaired on the extracted wires. A register whose setup misses gets a
@@ -245,6 +246,12 @@ the passage. Ports that run straight into a partition pin (`adc_*`) get no
 buffer at the top, since no row lies between the pin and the partition. The
 partition's input buffer at that pin, 4.8 um inside the die edge, is the port's
 buffer.
+
+The top's timing-driven global placement does not keep the buffers of its own
+`repair_design` (`PLACE_KEEP_RESIZE = 0`). Kept, they added 15% of cell area
+before `9_repair` buffered the same long nets again, the tree stage added 724
+hold buffers, and global route ended with 115,085 overflows (r14). Without them
+the top routes with no overflow.
 
 The top is placed without the routability mode (`PLACE_ROUTABILITY`). That mode
 read the band's entry into the column as congested, inflated the column logic
