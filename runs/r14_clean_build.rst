@@ -183,3 +183,7 @@ setup (-0.004 ns) and shift hold (-0.018 ns) now equal the level run's, where
 r12's flat run read -0.378 ns of setup at a port. The windows are open; the
 ``func`` window includes the planned 0.6 ns lead of the partitions' registers,
 and its make-up beyond that was not analysed in this pass.
+
+Not done: the reference choice in flat timing has no fault case of its own;
+its two failure paths (no register arrival, no top register outside the
+partitions) were not exercised.

@@ -86,7 +86,8 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 - Flat timing fails on the two clock windows (port 1.225 ns against 1.0 ns,
   shift 2.013 ns against 1.2 ns) and on the top's own small setup and shift hold
   misses above. The windows' make-up beyond the planned 0.6 ns partition lead
-  has not been analysed.
+  has not been analysed. The flat script's choice of the top's reference
+  register has no fault case of its own yet.
 - `make signoff` has not yet run from a clean checkout to the end in one piece:
   the top of r14 went on from the first attempt's partition after f2c5514.
 
