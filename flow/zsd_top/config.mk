@@ -127,11 +127,12 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # last slew, load, setup and hold misses (margins in percent and ns).
 # With the tester's budget on every port in the flow (r13), three rounds read
 # -0.792, -0.139 and -0.329 ns of setup at slow, each round's rerouting moving
-# nearby paths by up to 0.2 ns, hence the setup margin. One round: in r14 the
-# first round rerouted 1,132 nets and its detailed routing and antenna repair
-# took about 45 minutes at 8 threads, and its result read -0.004 ns of setup
-# at slow and +0.048 ns of hold at fast on the next extraction.
-export ECO_ROUNDS       = 1
+# nearby paths by up to 0.2 ns, hence the setup margin. Two rounds: in r14 the
+# first rerouted 1,132 nets and left setup at -0.004 ns and three antenna
+# misses; the second changed 22 cells and 47 nets and ended at setup +0.198 ns
+# and hold +0.039 ns at fast, with no antenna miss. Each round's detailed
+# routing runs over the whole die, about 45 minutes at 8 threads.
+export ECO_ROUNDS       = 2
 # A load miss of 321 fF against 300 fF came back after the last round's
 # rerouting with 10%. Misses that repair_design leaves take their driver one
 # size up (ECO_UPSIZE).
