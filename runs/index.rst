@@ -179,3 +179,13 @@ and detailed routing.
      - 0
      - 213,750
      - `r14_clean_build.rst <r14_clean_build.rst>`_
+   * - r14b
+     - ``zsd_top``
+     - GDS, two ECO rounds, sign-off
+     - +0.198
+     - 0
+     - -0.017 (``shift``)
+     - 0
+     - 0
+     - 213,894
+     - `r14_clean_build.rst <r14_clean_build.rst>`_

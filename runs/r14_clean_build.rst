@@ -120,12 +120,22 @@ partition's stages were not run again (their files were kept by their dates).
 Detailed routing took 1,712 s. The ECO's first round delayed six capture
 clocks, took one driver one size up, changed 247 cells and routed 1,132 nets
 again, which with its two antenna passes took about 45 minutes. The stage was
-set for four rounds; it was stopped after the second round's extraction, and
-the flow now runs one round (ECO_ROUNDS = 1), whose output is that first
-round's database (``eco_round_1.odb``, copied to ``13_eco.odb``). The second
-round would have changed 22 cells and 47 nets.
+set for four rounds and was stopped after the second round's extraction, to
+keep within the session's time. Two layouts came of it:
 
-``signoff run signoff/zsd_top.toml`` on this layout (r14a):
+- r14a, one round (ECO_ROUNDS = 1, ef4d7a0): the first round's database
+  (``eco_round_1.odb``, copied to ``13_eco.odb``), taken through fill and GDS;
+- r14b, two rounds (ECO_ROUNDS = 2, 60d5e12): the same stage run again at 8
+  threads in a second folder from the same routed database, whose first round
+  came out as before and whose second round changed 22 cells and 47 nets in
+  about 15 minutes. Its stage outputs were copied into the build folder of the
+  clone, where ``make gds-top`` then found nothing to do. The flow's final
+  report read setup +0.198 ns at slow, hold +0.088 ns at slow and +0.039 ns at
+  fast, 10,787 cells and 213,894 um2.
+
+r14b is the layout adopted; r14a is kept here for its figures.
+
+``signoff run signoff/zsd_top.toml`` on r14a:
 
 - passed 26 checks, DRC, LVS, gate-level simulation of both netlists,
   equivalence, the RTL match, crossings, clocks, IR, levels and goals among them;
@@ -187,3 +197,32 @@ and its make-up beyond that was not analysed in this pass.
 Not done: the reference choice in flat timing has no fault case of its own;
 its two failure paths (no register arrival, no top register outside the
 partitions) were not exercised.
+
+r14b: the top with two ECO rounds
+---------------------------------
+
+``signoff run signoff/zsd_top.toml --record`` on r14b passed 26 checks, DRC,
+LVS, antennas (no net over its ratio), gate-level simulation of both netlists,
+equivalence, the RTL match, crossings, clocks, IR and mutants among them, and
+ended in SIGNOFF FAIL only because the pending row for ``antenna`` had nothing
+left to hold. With that row removed, ``--only antenna,slack,electrical`` gives
+antenna PASS, and ``slack`` and ``electrical`` OPEN:
+
+- ``slack``: setup +0.198 ns at slow; ``func`` and ``bist`` meet at every
+  corner. In ``shift`` at slow, removal -0.011 ns (``core_rst_n`` to
+  ``u_reg_bridge.u_core_alive.stages[0]``, 2 of 647 endpoints) and hold
+  -0.017 ns (``ahb_hready`` to ``u_ahb_slave.dp_state[1]``, 1 of 6,006). The
+  flow's own report at slow reads hold +0.088 ns, so its repair does not see
+  these two; why the flow's session and sign-off's ``shift`` session differ at
+  these ports was not traced.
+- ``electrical``: only the 521 ADC ports (the ``tool:`` reason); every slew,
+  load and fanout passes.
+
+Figures: 6,657 cells after synthesis, cell area 213,890 um2, wire 2.275 m,
+power 115.25 mW (recorded in ``runs/signoff.csv``).
+
+The own checks on r14b gave the same results as on r14a, except flat timing:
+``func`` and ``bist`` meet setup and hold at both corners, ``shift`` misses
+hold by 0.017 ns at slow, and the windows read 1.227 ns (port, against 1.0 ns)
+and 2.013 ns (shift, against 1.2 ns). The top's floorplan check still fails on
+utilization (45.4%). The hand-off views were written by ``make handoff``.

@@ -17,21 +17,24 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Figures below come from run r14: `make signoff` in a fresh clone of commit
-3307be9, continued at f2c5514 for the top and with one ECO round as in ef4d7a0
-(layout of ef4d7a0; details in [runs/r14_clean_build.rst](runs/r14_clean_build.rst)).
+3307be9, continued at f2c5514 for the top, with two ECO rounds as in 60d5e12
+(top layout r14b of 60d5e12; details in [runs/r14_clean_build.rst](runs/r14_clean_build.rst)).
+The flow files are unchanged since 60d5e12.
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks, twice on the same layout. The top passes 26 checks, DRC,
-LVS, gate-level simulation of both netlists, equivalence, the RTL match,
-crossings, clocks and IR among them; `slack`, `electrical` and `antenna` are
-open by small margins (below). The RTL is frozen at commit 1c2f443; one change
+PASS with 28 checks, twice on the same layout. The top passes 27 checks, DRC,
+LVS, antennas, gate-level simulation of both netlists, equivalence, the RTL
+match, crossings, clocks and IR among them; `slack` is open by 0.017 ns at two
+`shift` ports and `electrical` only for the `tool:` reason (below). The whole
+run on r14b counted 26 and failed `antenna` only on a pending row that had
+nothing left to hold; with the row removed, `antenna` passes. The RTL is frozen at commit 1c2f443; one change
 after it (bf0531d, simulation checks only) names its reason, r13's gate-level
 stop. The run records are in [runs/](runs/index.rst), and the figures name the
 record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top -0.004 ns (2 endpoints) | r14 |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top -0.018 ns in `shift` at slow (1 endpoint), removal -0.012 ns (2 endpoints); r12 read -0.479 ns at 114 endpoints | r14 |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.198 ns | r14, r14b |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top: `func` and `bist` meet, `shift` at slow hold -0.017 ns (1 endpoint) and removal -0.011 ns (2 endpoints); r12 read -0.479 ns at 114 endpoints | r14, r14b |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
 | Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r14 |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r14 |
@@ -44,8 +47,8 @@ record they come from.
 | DRC, LVS | clean | clean at both levels | r14 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r14 |
 | Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r14 |
-| Flat timing windows | port 1.0 ns, shift 1.2 ns | port 1.225 ns, shift 2.013 ns | `make flat-timing`, r14 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 26 checks pass, `slack`, `electrical`, `antenna` open | r14 |
+| Flat timing windows | port 1.0 ns, shift 1.2 ns | port 1.227 ns, shift 2.013 ns | `make flat-timing`, r14b |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 27 checks pass, `slack` and `electrical` open | r14, r14b |
 
 Closed:
 
@@ -70,22 +73,18 @@ Closed:
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
-- Top `slack`: setup -0.004 ns at slow (2 endpoints, `u_ptr_band0` to
-  `u_packer.rel_ptr`), and in `shift` hold -0.018 ns at `ahb_hready` and removal
-  -0.012 ns at `core_rst_n`. The flow runs one ECO round, since a round reroutes
-  over a thousand nets and took about 45 minutes; the stopped second round
-  would have changed 22 cells.
-- Top `electrical`: one load at 302 fF against 300 fF, and the 521 ADC ports,
-  whose buffers stand inside the partition. Sign-off reads the partition as a
-  black box and cannot see them (a `tool:` reason, tried again with signoff
-  1.6d); `make port-buffers` stands in for it.
-- Top `antenna`: three nets at hold buffer inputs on Metal3 over the ratio of
-  200, left by the ECO round's antenna repair.
+- Top `slack`: in `shift` at slow, hold -0.017 ns at `ahb_hready` (1 endpoint)
+  and removal -0.011 ns at `core_rst_n` (2 endpoints). The flow's own report
+  reads +0.088 ns of hold there, so its repair does not see them; the cause of
+  the difference was not traced.
+- Top `electrical`: the 521 ADC ports, whose buffers stand inside the
+  partition. Sign-off reads the partition as a black box and cannot see them (a
+  `tool:` reason, tried again with signoff 1.6d); `make port-buffers` stands in
+  for it. Every slew, load and fanout passes.
 - Top utilization at placement is 45.4%, outside the planned 50% +/- 3 points,
   since the placer's buffers are no longer kept; the die was not resized.
-- Flat timing fails on the two clock windows (port 1.225 ns against 1.0 ns,
-  shift 2.013 ns against 1.2 ns) and on the top's own small setup and shift hold
-  misses above. The windows' make-up beyond the planned 0.6 ns partition lead
+- Flat timing fails on the two clock windows (port 1.227 ns against 1.0 ns,
+  shift 2.013 ns against 1.2 ns) and on the top's shift hold miss above. The windows' make-up beyond the planned 0.6 ns partition lead
   has not been analysed. The flat script's choice of the top's reference
   register has no fault case of its own yet.
 - `make signoff` has not yet run from a clean checkout to the end in one piece:
@@ -111,9 +110,9 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
 default) and `SIGNOFF_THREADS` that of the sign-off runs (4). A whole
 `make signoff` takes about three hours on 8 cores, from the stage times of r14
-(the partition flow about 30 minutes, the top flow about 90 with detailed
-routing at 29 and the ECO round at 45, each sign-off run about 30, the own
-checks about 20).
+(the partition flow about 30 minutes, the top flow about 110 with detailed
+routing at 29 and the two ECO rounds at 60, each sign-off run about 20 to 30,
+the own checks about 20).
 
 ## Tests
 

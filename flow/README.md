@@ -133,8 +133,8 @@ final SPEF files take the same factors (`RC_CAP_SCALE`), so that repair aims at
 the slack that sign-off reads.
 
 After detailed routing, stage `13_eco` repairs the routed database in up to
-`ECO_ROUNDS` rounds (two in the partition, one in the top, where a round
-reroutes over a thousand nets and took about 45 minutes in r14). Each round extracts the database in a session of its own,
+`ECO_ROUNDS` rounds (two in the partition and in the top; in r14 the top's first
+round rerouted over a thousand nets and took about 45 minutes). Each round extracts the database in a session of its own,
 since extraction rewrites the router's wires in memory and the router then
 refuses them (DRT-1010), and stops if nothing misses. Otherwise slew and load
 are repaired on the extracted wires. A register whose setup misses gets a
