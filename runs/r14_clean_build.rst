@@ -121,7 +121,7 @@ Detailed routing took 1,712 s. The ECO's first round delayed six capture
 clocks, took one driver one size up, changed 247 cells and routed 1,132 nets
 again, which with its two antenna passes took about 45 minutes. The stage was
 set for four rounds and was stopped after the second round's extraction, to
-keep within the session's time. Two layouts came of it:
+save time. Two layouts came of it:
 
 - r14a, one round (ECO_ROUNDS = 1, ef4d7a0): the first round's database
   (``eco_round_1.odb``, copied to ``13_eco.odb``), taken through fill and GDS;
