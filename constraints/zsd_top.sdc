@@ -122,9 +122,73 @@ foreach port [get_ports {scan_out[*]}] {
         lappend core_scan_out $port
     }
 }
+# In the flow the tester's budgets count from a register of their own for
+# each direction. Sign-off loads one corner at a time and takes, at each, the
+# register nearest that corner's mean; the flow loads the slow and the fast
+# corner together, and at_mean_arrival then takes one register for both, whose
+# arrival can lie after sign-off's at one of them (r14b: 4.92 ns against
+# 4.82 ns at slow, so that the flow read +0.088 ns of removal at core_rst_n
+# and sign-off -0.011 ns). Inputs count from the latest register that arrives
+# no later than sign-off's reference at any loaded corner, outputs from the
+# earliest that arrives no earlier, so that the flow's hold and removal checks
+# at the ports are at least as strict as sign-off's. At 40 ns the 20 ns
+# budgets leave setup far from binding either way.
+proc tester_reference {clock direction} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    set times {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $rising $name]} {
+            dict set times $pin [dict get $rising $name]
+        }
+    }
+    if {![dict size $times]} {
+        error "tester_reference: $name reaches every register inverted"
+    }
+    # Sign-off's reference at each corner: nearest the mean, first by name.
+    set chosen {}
+    dict for {corner mean} $means {
+        set ranked {}
+        dict for {pin at} $times {
+            lappend ranked [list [expr {abs([dict get $at $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+        }
+        dict set chosen $corner [dict get $times [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+    }
+    set sign [expr {$direction eq "input" ? 1.0 : -1.0}]
+    set ranked {}
+    dict for {pin at} $times {
+        set late -1e9
+        dict for {corner reference} $chosen {
+            set late [expr {max($late, $sign * ([dict get $at $corner] - [dict get $reference $corner]))}]
+        }
+        lappend ranked [list $late [sta::get_full_name $pin] $pin]
+    }
+    set safe {}
+    foreach entry $ranked {
+        if {[lindex $entry 0] <= 0.0} {
+            lappend safe $entry
+        }
+    }
+    if {[llength $safe]} {
+        lassign [lindex [lsort -real -decreasing -index 0 [lsort -index 1 $safe]] 0] late label pin
+    } else {
+        lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] late label pin
+        puts "tester_reference: no register of $name is on the safe side at every corner"
+    }
+    puts [format "tester_reference: %s %s budgets from %s (%.3f ns from sign-off's reference)" \
+        $name $direction $label [expr {$late * 1e9}]]
+    return [list -clock $name -reference_pin $pin]
+}
+
 if {$mode eq "flow"} {
+    set ::reference(scan_clk) [tester_reference scan_clk input]
+    set tester_outputs [tester_reference scan_clk output]
     port_budget input scan_clk 20.0 [get_ports {test_mode scan_en scan_in[*]}]
-    port_budget output scan_clk 20.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$tester_outputs -max 20.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$tester_outputs -min 0.0 [get_ports {scan_out[*]}]
 
     # Every other data port, the resets included, also gets the tester's
     # budget on top of its functional one, so that the flow repairs the shift
@@ -147,8 +211,8 @@ if {$mode eq "flow"} {
     }
     set_input_delay {*}$::reference(scan_clk) -max 20.0 -add_delay $shift_inputs
     set_input_delay {*}$::reference(scan_clk) -min 0.0 -add_delay $shift_inputs
-    set_output_delay {*}$::reference(scan_clk) -max 20.0 -add_delay $shift_outputs
-    set_output_delay {*}$::reference(scan_clk) -min 0.0 -add_delay $shift_outputs
+    set_output_delay {*}$tester_outputs -max 20.0 -add_delay $shift_outputs
+    set_output_delay {*}$tester_outputs -min 0.0 -add_delay $shift_outputs
 
     # The flow also gets the functional budgets of scan_out, so that hold
     # buffers for shift do not go on it at the cost of func setup.

@@ -116,7 +116,7 @@ $(eval $(call openroad_stage,14_fill,13_eco,$(SCRIPTS)/fill.tcl))
 # final.odb, final.def, final.v and the SPEF files come from one session, and
 # the timing summary uses the extracted parasitics: final.spef as extracted,
 # final_CORNER.spef with that corner's capacitance factor.
-$(BUILD)/final.odb: $(BUILD)/14_fill.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/open.tcl $(SDC_FILE)
+$(BUILD)/final.odb: $(BUILD)/14_fill.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/final_timing.tcl $(SCRIPTS)/open.tcl $(SDC_FILE)
 	@echo "== $(LEVEL) final"
 	IN_DB=$(abspath $<) CLOCK_TREE_BUILT=1 \
 	  /usr/bin/time -f 'final: %e s, %M kB' $(OPENROAD) $(SCRIPTS)/final.tcl \

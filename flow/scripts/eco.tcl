@@ -1,3 +1,20 @@
+# EXTRACTED PARASITICS
+# Extraction rewrites the router's wires in memory, which the router then
+# refuses (DRT-1010), so it runs in a session of its own on a saved database.
+proc extract {database} {
+  exec env -u EARLY_SPEF IN_DB=$database SPEF_PREFIX=$::env(BUILD_DIR)/eco \
+    openroad -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(SCRIPTS)/extract.tcl > $::env(BUILD_DIR)/logs/13_eco_extract.log 2>@ stderr
+}
+
+# The input database is extracted before this session reads the SDC, so that
+# its port budget references are chosen on the extracted wires as in
+# sign-off (r14b: chosen without wires, the tester's budget counted from a
+# register 0.10 ns later at slow than sign-off's, and a removal miss of
+# -0.011 ns at core_rst_n read +0.088 ns here). Later rounds keep those
+# references.
+extract $::env(IN_DB)
+set ::env(EARLY_SPEF) $::env(BUILD_DIR)/eco
 source $::env(SCRIPTS)/open.tcl
 source $::env(SCRIPTS)/setup_repair.tcl
 
@@ -5,13 +22,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set report_dir $::env(BUILD_DIR)/reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# EXTRACTED PARASITICS
-# Extraction rewrites the router's wires in memory, which the router then
-# refuses (DRT-1010), so it runs in a session of its own on a saved database.
+# Each round reads the extraction of its input database; the first round's
+# was made before the session opened.
 proc read_extraction {database label} {
   set prefix $::env(BUILD_DIR)/eco
-  exec env IN_DB=$database SPEF_PREFIX=$prefix openroad -exit -no_init -threads $::env(NUM_CORES) \
-    $::env(SCRIPTS)/extract.tcl > $::env(BUILD_DIR)/logs/13_eco_extract.log 2>@ stderr
+  if {$database ne $::env(IN_DB)} {
+    extract $database
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner ${prefix}_$corner.spef
   }

@@ -23,25 +23,18 @@ foreach corner $::env(CORNERS) {
   adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $build/final_$corner.spef
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/final_$corner.spef
-}
-
 # TIMING
+# The summary comes from a session of its own that reads the extraction
+# before the SDC, so that the port budget references are chosen on the
+# extracted wires, as in sign-off.
+exec env IN_DB=$build/final.odb EARLY_SPEF=$build/final TIMING_SUMMARY=$report_dir/final_timing.rpt \
+  openroad -exit -no_init -threads $::env(NUM_CORES) $::env(SCRIPTS)/final_timing.tcl \
+  > $build/logs/15_final_timing.log 2>@ stderr
+set file [open $report_dir/final_timing.rpt]
+set timing [read $file]
+close $file
 set summary [open $report_dir/final.rpt w]
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  puts $summary [format "%-5s setup %.3f ns  tns %.3f ns  hold %.3f ns" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -scenes $corner \
-    -fields {slew cap fanout} -digits 3 > $report_dir/final_${corner}_setup_paths.rpt
-  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -scenes $corner \
-    -fields {slew cap fanout} -digits 3 > $report_dir/final_${corner}_hold_paths.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
-report_clock_latency > $report_dir/final_clock_latency.rpt
+puts -nonewline $summary $timing
 
 set cells 0
 set cell_area 0.0

@@ -7,6 +7,16 @@ foreach corner $::env(CORNERS) {
 
 read_db $::env(IN_DB)
 
+# The SDC picks its port budget reference registers from the clock arrivals
+# at the moment it is read, and sign-off reads it with the extracted wires in
+# place. A session that has an extraction of its input database names it in
+# EARLY_SPEF (a prefix, one file per corner), so that it picks the same way.
+if {[info exists ::env(EARLY_SPEF)] && $::env(EARLY_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(EARLY_SPEF)_$corner.spef
+  }
+}
+
 # After the tree the SDC takes its port budgets from propagated clocks.
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
