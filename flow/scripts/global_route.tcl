@@ -115,7 +115,19 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_fanout.rpt
+# The incremental router can end this pass with a false overflow: r15's top
+# read 65,523 on one Metal4 edge (an unsigned count run below zero) and 131,046
+# in all after 93 buffers, with no overflow anywhere before. The nets are then
+# routed again from scratch, which took the same top to no overflow, and the
+# antennas of the new routes are repaired as above (152 nets before).
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_fanout.rpt} message]} {
+  puts "incremental global route after the fanout repair failed ($message); routing every net again"
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/congestion_repair_fanout.rpt
+  repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  global_connect
+}
 check_placement -verbose
 global_connect
 check_antennas -report_file $report_dir/global_route_antennas.rpt
