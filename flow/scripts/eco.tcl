@@ -113,6 +113,7 @@ proc upsize_drivers {round} {
   set lines [split [read $file] "\n"]
   close $file
   set drivers [dict create]
+  set driver_pins [dict create]
   foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
       if {[string match "*VIOLATED*" $line]} {
@@ -130,9 +131,11 @@ proc upsize_drivers {round} {
     foreach driver $pin {
       set cell [get_cells -of_objects $driver]
       dict set drivers [get_full_name $cell] $cell
+      dict set driver_pins [get_full_name $cell] $driver
     }
   }
   set upsized 0
+  set buffered 0
   foreach {name cell} $drivers {
     set master [get_property $cell ref_name]
     if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family size]} {
@@ -155,9 +158,25 @@ proc upsize_drivers {round} {
     if {$next ne ""} {
       replace_cell $cell $next
       incr upsized
+      continue
     }
+    # A driver whose family has no larger size gets a sg13g2_buf_4 at its
+    # output, beside it, which takes over the whole net (r15: an
+    # sg13g2_o21ai_1 into a long wire to u_trig_queue's address repeater,
+    # 2.541 ns against 2.507 ns at slow after the last round).
+    set driver [dict get $driver_pins $name]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {![llength $loads]} {
+      continue
+    }
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {[lindex $location 0] / double($::dbu)}] [expr {[lindex $location 1] / double($::dbu)}]] \
+      -buffer_name eco_drive_${round}_$buffered
+    incr buffered
   }
-  puts "eco round $round: [dict size $drivers] drivers of slew or load misses after repair_design, $upsized taken one size up"
+  puts "eco round $round: [dict size $drivers] drivers of slew or load misses after repair_design,\
+    $upsized taken one size up, $buffered given a buffer"
 }
 
 define_process_corner -ext_model_index 0 X
