@@ -348,8 +348,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # ROUTING
   detailed_route -save_guide_updates -verbose 1 -output_drc $report_dir/eco_route_drc.rpt
+  # No later round mends what the last one leaves, so the last round may take
+  # twice ANTENNA_ROUNDS rounds of diodes (r15: the top's second round went
+  # from 5 nets to 1 in two rounds and left part_cfg_wdata[119] at a ratio of
+  # 205 against 200, which sign-off failed).
   set antenna_round 0
-  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+  set antenna_limit $::env(ANTENNA_ROUNDS)
+  if {$round == $::env(ECO_ROUNDS)} {
+    set antenna_limit [expr {2 * $::env(ANTENNA_ROUNDS)}]
+  }
+  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $antenna_limit} {
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
     detailed_route -save_guide_updates -verbose 1 -output_drc $report_dir/eco_route_drc.rpt
     incr antenna_round
