@@ -245,7 +245,10 @@ own-checks: gds-top
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all $(words $(OWN_CHECKS)) passed"
 
-signoff: signoff-top own-checks handoff
+# The hand-off views come first, so that a failing own check, which stops
+# make, still leaves them built (r15 stopped at the top's floorplan check with
+# no views).
+signoff: handoff signoff-top own-checks
 
 # PORT BUFFERS
 # Every input of the top must meet one buffer. The ADC inputs are wired
