@@ -348,16 +348,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # ROUTING
   detailed_route -save_guide_updates -verbose 1 -output_drc $report_dir/eco_route_drc.rpt
-  # No later round mends what the last one leaves, so the last round may take
-  # twice ANTENNA_ROUNDS rounds of diodes (r15: the top's second round went
-  # from 5 nets to 1 in two rounds and left part_cfg_wdata[119] at a ratio of
-  # 205 against 200, which sign-off failed).
   set antenna_round 0
-  set antenna_limit $::env(ANTENNA_ROUNDS)
-  if {$round == $::env(ECO_ROUNDS)} {
-    set antenna_limit [expr {2 * $::env(ANTENNA_ROUNDS)}]
-  }
-  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $antenna_limit} {
+  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
     detailed_route -save_guide_updates -verbose 1 -output_drc $report_dir/eco_route_drc.rpt
     incr antenna_round
@@ -366,4 +358,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set database $::env(BUILD_DIR)/eco_round_$round.odb
   write_db $database
 }
+# LAST ANTENNAS
+# A round stops at ANTENNA_ROUNDS rounds of diodes, and the next round starts
+# only for timing or electrical misses, so what the last routed round leaves
+# is repaired here, in up to ANTENNA_ROUNDS more (r15a: the second round took
+# 5 nets to 1 and left part_cfg_wdata[119] at 205 against 200; r15b: the first
+# round left 2 nets and the second had nothing else to do). A database with no
+# antenna miss passes through unchanged.
+set antenna_round 0
+while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
+  detailed_route -save_guide_updates -verbose 1 -output_drc $report_dir/eco_route_drc.rpt
+  global_connect
+  incr antenna_round
+}
+puts "eco: $antenna_round rounds of diodes after the last round"
 write_db $::env(OUT_DB)
