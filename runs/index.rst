@@ -189,3 +189,53 @@ and detailed routing.
      - 0
      - 213,894
      - `r14_clean_build.rst <r14_clean_build.rst>`_
+   * - r15
+     - ``zsd_part``
+     - GDS, sign-off (SIGNOFF PASS)
+     - +0.140
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 609,160
+     - `r15_reference_eco.rst <r15_reference_eco.rst>`_
+   * - r15
+     - ``zsd_top``
+     - global route (failed on a false overflow of the incremental route)
+     - 
+     - 
+     - 
+     - 131,046
+     - 
+     - 
+     - `r15_reference_eco.rst <r15_reference_eco.rst>`_
+   * - r15a
+     - ``zsd_top``
+     - GDS, two ECO rounds, sign-off
+     - +0.162
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 215,260
+     - `r15_reference_eco.rst <r15_reference_eco.rst>`_
+   * - r16
+     - both
+     - ``make signoff`` in one piece; same figures as r15 and r15a
+     - +0.162
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 215,260
+     - `r15_reference_eco.rst <r15_reference_eco.rst>`_
+   * - r15b
+     - ``zsd_top``
+     - GDS, two ECO rounds, sign-off
+     - +0.088
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 215,160
+     - `r15_reference_eco.rst <r15_reference_eco.rst>`_

@@ -16,39 +16,36 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Figures below come from run r14: `make signoff` in a fresh clone of commit
-3307be9, continued at f2c5514 for the top, with two ECO rounds as in 60d5e12
-(top layout r14b of 60d5e12; details in [runs/r14_clean_build.rst](runs/r14_clean_build.rst)).
-The flow files are unchanged since 60d5e12.
+Figures below come from runs r15b and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)).
+r16 is `make signoff` in a fresh clone of commit 1e52557, in one piece. r15b is
+the same build (r15, a fresh clone of 7295f9f continued at 1e52557) with the
+top's ECO stage and everything after it run again at 0091e00; its top layout is
+the one adopted. The flow files are unchanged since 0091e00, and 4e931c0 only
+moves the hand-off views ahead of the own checks in `make signoff`.
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks, twice on the same layout. The top passes 27 checks, DRC,
-LVS, antennas, gate-level simulation of both netlists, equivalence, the RTL
-match, crossings, clocks and IR among them; `slack` is open by 0.017 ns at two
-`shift` ports and `electrical` only for the `tool:` reason (below). The whole
-run on r14b counted 26 and failed `antenna` only on a pending row that had
-nothing left to hold; with the row removed, `antenna` passes. The RTL is frozen at commit 1c2f443; one change
-after it (bf0531d, simulation checks only) names its reason, r13's gate-level
-stop. The run records are in [runs/](runs/index.rst), and the figures name the
-record they come from.
+PASS with 28 checks, in r15 and again in r16. The top passes 27 checks, DRC, LVS, `slack` in every mode with `shift` included, gate-level simulation of both netlists, equivalence, the RTL match, crossings, clocks and IR among them; `electrical` is open only on its `tool:` row (below), and `antenna` fails on two nets that the ECO stage left (r15b). The RTL is frozen at
+commit 1c2f443; one change after it (bf0531d, simulation checks only) names its
+reason, r13's gate-level stop. The run records are in [runs/](runs/index.rst),
+and the figures name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.198 ns | r14, r14b |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top: `func` and `bist` meet, `shift` at slow hold -0.017 ns (1 endpoint) and removal -0.011 ns (2 endpoints); r12 read -0.479 ns at 114 endpoints | r14, r14b |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.088 ns | r15, r15b |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.049 ns, `shift` included | r15, r15b |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r14 |
-| Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r14 |
-| Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r14 |
-| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 45.4% at placement, outside 50% +/- 3 points | r03, r14 |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r15b |
+| Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
+| Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r15 |
+| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 45.4% at placement, outside 50% +/- 3 points | r03, r15 |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r14 |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r14 |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r14 |
-| DRC, LVS | clean | clean at both levels | r14 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r14 |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r14 |
-| Flat timing windows | port 1.0 ns, shift 1.2 ns | port 1.227 ns, shift 2.013 ns | `make flat-timing`, r14b |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 27 checks pass, `slack` and `electrical` open | r14, r14b |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r15b |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r15b |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r15b |
+| DRC, LVS | clean | clean at both levels | r15b |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r15b |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r15b |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.088 ns and hold +0.037 ns in every mode; port window 1.274 ns, shift window 1.866 ns at slow | `make flat-timing`, r15b |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 27 checks pass; `antenna` fails (2 nets), `electrical` open on its `tool:` row | r15, r15b |
 
 Closed:
 
@@ -59,9 +56,15 @@ Closed:
   trees, an ECO stage on the extracted routed database, and hand-off views
   (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
   mode).
-- `make signoff` from a clean checkout built and signed off the partition
-  (r14); the top then stopped at global route, which led to the placement
-  change of f2c5514.
+- `make signoff` in one piece from a fresh clone (r16, 1e52557): both levels
+  built from the sources, the partition signed off, the top's sign-off run and
+  the own checks run. It ends in failure, as it must while the own checks below
+  fail; see r16 for what it built.
+- The top's `shift` hold and removal misses of r14b: the ECO stage and the final
+  report now read the extraction before the constraints, so that the port budget
+  references are chosen as in sign-off, and the flow counts the tester's budgets
+  from a register on sign-off's safe side at both corners (7295f9f). Sign-off's
+  `slack` passes at the top.
 - The partition check that stopped r13's gate-level run from a random start:
   the simulation checks now start after a clock edge in reset (bf0531d).
 - Our own checks, each with a fault case that must fail: the floorplan and scan
@@ -73,22 +76,31 @@ Closed:
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
-- Top `slack`: in `shift` at slow, hold -0.017 ns at `ahb_hready` (1 endpoint)
-  and removal -0.011 ns at `core_rst_n` (2 endpoints). The flow's own report
-  reads +0.088 ns of hold there, so its repair does not see them; the cause of
-  the difference was not traced.
+- Top `antenna`: two nets on Metal3 over the ratio of 200 in r15b,
+  `part_cfg_wdata[121]` (212.06) and `part_wr_ptr[32]` (391.55). The ECO's
+  first round left them after its two rounds of diodes, and the second round
+  found no timing or electrical miss and did no routing. c26ad79 repairs what
+  the last routed round leaves; the layout of that commit has not been signed
+  off yet.
 - Top `electrical`: the 521 ADC ports, whose buffers stand inside the
   partition. Sign-off reads the partition as a black box and cannot see them (a
-  `tool:` reason, tried again with signoff 1.6d); `make port-buffers` stands in
-  for it. Every slew, load and fanout passes.
+  `tool:` reason, tried again this session with signoff 1.6d); `make port-buffers`
+  stands in for it. Because the pending row covers the whole check, another
+  electrical miss would also show as OPEN, so each run's electrical items are
+  read in its record (r15a had two slew misses there; r15b none).
 - Top utilization at placement is 45.4%, outside the planned 50% +/- 3 points,
-  since the placer's buffers are no longer kept; the die was not resized.
-- Flat timing fails on the two clock windows (port 1.227 ns against 1.0 ns,
-  shift 2.013 ns against 1.2 ns) and on the top's shift hold miss above. The windows' make-up beyond the planned 0.6 ns partition lead
-  has not been analysed. The flat script's choice of the top's reference
-  register has no fault case of its own yet.
-- `make signoff` has not yet run from a clean checkout to the end in one piece:
-  the top of r14 went on from the first attempt's partition after f2c5514.
+  since the placer's buffers are no longer kept. Six strip rows instead of eight
+  give 49.5% at placement, but the buffers that the tree builder and the
+  repair put over the partitions then lie beyond the legalizer's reach (r15).
+- Flat timing fails on the two clock windows only (port 1.266 ns against 1.0 ns,
+  shift 1.799 ns against 1.2 ns at slow). The port window is the top's spread
+  at its port registers plus the 0.6 ns by which the partitions' registers lead
+  the top's mean, a lead that the ADC beats need for hold, since they run from
+  the top edge into the partitions with no row for a hold buffer; closing both
+  needs the beats' hold found inside the partition instead. The flat script's
+  choice of the top's reference register has no fault case of its own yet.
+- The partition synthesizes to 19,926 cells here against r11's 20,055 from the
+  same elaborated netlist; the cause was not traced.
 
 ## Building
 
@@ -109,10 +121,10 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
 default) and `SIGNOFF_THREADS` that of the sign-off runs (4). A whole
-`make signoff` takes about three hours on 8 cores, from the stage times of r14
-(the partition flow about 30 minutes, the top flow about 110 with detailed
-routing at 29 and the two ECO rounds at 60, each sign-off run about 20 to 30,
-the own checks about 20).
+`make -j2 signoff` took 133 minutes on 8 cores in r16, beside another build on
+the same 15-core machine (the partition flow about 35 minutes, the top's
+detailed routing 16 and its two ECO rounds 47, each sign-off run about 15 to
+30, the own checks about 20). The flow repeats exactly at a fixed thread count.
 
 ## Tests
 

@@ -122,6 +122,14 @@ Diodes count as loads, so after the antenna repair the design is repaired once
 more from placement parasitics. The resizer refuses the global-route
 parasitics at that point (EST-0104).
 
+The incremental route that closes the last of these repairs can end in a false
+overflow: in r15 the top read 65,523 on one Metal4 edge (131,046 in all, an
+unsigned count run below zero) after 93 buffers, with none in the full route
+just before. When it fails, every net is routed again from scratch, which gave
+that database no overflow, and the antennas of the new routes are repaired in
+the same pass. Where the incremental route passes, as in the partition, the
+stage is as before.
+
 OpenROAD's partition abstract has no antenna values. Before global routing the
 top therefore places an `sg13g2_antennanp` beside each partition input and
 beside each gate that a partition drives. Nets that reach a top port
@@ -136,7 +144,19 @@ After detailed routing, stage `13_eco` repairs the routed database in up to
 `ECO_ROUNDS` rounds (two in the partition and in the top; in r14 the top's first
 round rerouted over a thousand nets and took about 45 minutes). Each round extracts the database in a session of its own,
 since extraction rewrites the router's wires in memory and the router then
-refuses them (DRT-1010), and stops if nothing misses. Otherwise slew and load
+refuses them (DRT-1010), and stops if nothing misses. The input database is
+extracted before the stage's own session opens, and that session reads the
+extraction (`EARLY_SPEF`) before the SDC. The SDC picks its port budget
+reference registers from the clock arrivals at the moment it is read, and
+sign-off reads it with the extracted wires in place; read without wires, as up
+to r14, the top's scan_clk reference arrived 0.10 ns later at slow than
+sign-off's, and the stage read +0.088 ns at `core_rst_n` and `ahb_hready` in
+`shift` where sign-off read -0.011 and -0.017 ns. The top's flow constraints
+also count the tester's budgets from a register of their own for each
+direction: inputs from the latest register that arrives no later than
+sign-off's reference at any loaded corner, outputs from the earliest that
+arrives no earlier, since sign-off takes a separate reference at each corner
+and the flow loads two at once. Otherwise slew and load
 are repaired on the extracted wires. A register whose setup misses gets a
 `sg13g2_buf_2` in front of its clock pin where its outgoing paths and its hold
 have 0.15 ns to spare (`ECO_SKEW_ROOM`), in the first `ECO_SKEW_ROUNDS` rounds
@@ -152,15 +172,22 @@ antenna diodes count as loads in the fanout limit, and buffering one of those
 nets put a `sg13g2_buf_1` into the partition's reset tree and cost 0.45 ns of
 recovery. In the top (`ECO_UPSIZE`), each slew or load miss that
 `repair_design` leaves takes its driver one drive strength up within its own
-family of cells, outside `DONT_USE_CELLS`; the list of such misses goes to
+family of cells, outside `DONT_USE_CELLS`, and a driver whose family has no
+larger size (an `sg13g2_o21ai_1` in r15a) gets an `sg13g2_buf_4` at its output; the list of such misses goes to
 `reports/eco_round_N_repaired.rpt`, and a line of it that the script cannot
 read stops the stage.
+
+After the last round, the antennas that its routing left are repaired in up
+to `ANTENNA_ROUNDS` more rounds of diodes: a round that finds no timing or
+electrical miss stops before routing, and in r15b the first round's two
+leftover nets stayed to sign-off that way.
 
 Only plain fill cells are placed (`sg13g2_fill_8` to `_1`), since the kit's
 decap cells break M1.b. The database and the DEF are written before
 extraction, which drops the router's patches. The timing summary in
 `reports/final.rpt` uses the OpenRCX extraction for both corners, with the
-corner factors. `final.spef` is the extraction as it comes, and
+corner factors, and comes from a session of its own (`final_timing.tcl`) that
+reads the extraction before the SDC, as the ECO stage does. `final.spef` is the extraction as it comes, and
 `final_slow.spef`, `final_fast.spef` and `final_typ.spef` carry the factors.
 
 The GDS is streamed by KLayout from `final.def` with the platform's `.lyt` and
