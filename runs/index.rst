@@ -239,3 +239,13 @@ and detailed routing.
      - 0
      - 215,160
      - `r15_reference_eco.rst <r15_reference_eco.rst>`_
+   * - r16b
+     - ``zsd_top``
+     - GDS, two ECO rounds and a last antenna pass, sign-off (28 checks pass)
+     - +0.065
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 215,180
+     - `r15_reference_eco.rst <r15_reference_eco.rst>`_

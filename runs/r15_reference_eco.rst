@@ -5,7 +5,9 @@ Two builds ran side by side at 8 threads with ``make -j2 signoff NUM_CORES=8``:
 
 - r15, a fresh clone of 7295f9f, continued in the same clone at 1e52557 and
   0091e00 from the stage that each commit changed;
-- r16, a fresh clone of 1e52557 with an empty ``build/``, in one piece.
+- r16, a fresh clone of 1e52557 with an empty ``build/``, in one piece, then
+  continued in the same clone at c26ad79 from the top's routed database (r16b,
+  the layout adopted).
 
 The two are the same build up to the top's ECO stage: the partition came out
 with the same figures in both, and the top's ECO rounds read the same slack
@@ -210,8 +212,44 @@ Fix (c26ad79): the antennas that the last routed round leaves are repaired
 after the rounds, in up to ``ANTENNA_ROUNDS`` more rounds of diodes, in place
 of the doubled limit.
 
-r16b, the top's ECO stage and everything after it at c26ad79 in r16's clone,
-from r16's routed database, had not finished when this record was written.
+r16b: the top's ECO stage again at c26ad79, in r16's clone
+-----------------------------------------------------------
+
+r16's clone was moved to c26ad79 and ``make -j2 signoff NUM_CORES=8
+SIGNOFF_THREADS=4`` ran again (81 minutes), with the ECO script's date set back
+so that the partition's stages were kept (its stage stops in its first round
+with nothing to repair and has no antenna miss, so it takes none of the new
+branches) and the top's ``13_eco.odb`` removed. This is the layout adopted.
+
+- The ECO's two rounds came out as in r15b (first round: 46 antenna nets to 2;
+  second round: no miss, nothing changed). The new last pass took the 2 nets to
+  0 in one round of diodes. The stage took 3,334 s.
+- Final report: setup +0.065 ns, hold +0.071 ns at slow and +0.040 ns at fast,
+  10,852 cells, 215,182 um2.
+
+``signoff run signoff/zsd_top.toml`` on it:
+
+::
+
+   PASS  antenna      1 of 1 items passed, 27 s
+   OPEN  electrical   27 of 28 items passed, 490 s
+           fail port_buffers: 521 ports meet logic with no buffer or pad between [open: tool: ...]
+   PASS  slack        63 of 63 items passed, 518 s
+   FAIL  record       15 of 16 items passed, 0 s
+   SIGNOFF FAIL zsd_top (not signed off): 28 passed; failed: record; open: electrical
+
+``record`` compared against r14b's figures, which that commit still held, and
+the figures were renewed with ``--record`` (size, placement, routing, power,
+slack, bench, exceptions, sdc, constrained and record). Figures: 6,657
+synthesized cells, 215,180 um2, 2.326 m of wire, 115.26 mW, setup +0.0653 ns,
+hold +0.0495 ns. The partition's sign-off in the same run: SIGNOFF PASS, 28
+checks, same figures.
+
+Own checks: the top's floorplan check (utilization 45.4%) and flat timing's
+clock windows fail (port 1.272 ns, shift 1.866 ns at slow); flat setup is
++0.065 ns at slow, and hold +0.075 ns at slow in ``shift`` and +0.037 ns at
+fast, in every mode. Every other own check and fault case passes. The hand-off
+views of both levels were built in this run, ahead of the own checks.
 
 r16: make signoff in one piece
 ------------------------------

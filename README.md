@@ -16,36 +16,40 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Figures below come from runs r15b and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)).
-r16 is `make signoff` in a fresh clone of commit 1e52557, in one piece. r15b is
-the same build (r15, a fresh clone of 7295f9f continued at 1e52557) with the
-top's ECO stage and everything after it run again at 0091e00; its top layout is
-the one adopted. The flow files are unchanged since 0091e00, and 4e931c0 only
-moves the hand-off views ahead of the own checks in `make signoff`.
+Figures below come from runs r16 and r16b ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)).
+r16 is `make signoff` in a fresh clone of commit 1e52557, in one piece. r16b is
+`make signoff` again in the same clone at c26ad79, which reran the top's ECO
+stage and everything after it from r16's routed database; its top layout is the
+one adopted. The flow files are unchanged since c26ad79.
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks, in r15 and again in r16. The top passes 27 checks, DRC, LVS, `slack` in every mode with `shift` included, gate-level simulation of both netlists, equivalence, the RTL match, crossings, clocks and IR among them; `electrical` is open only on its `tool:` row (below), and `antenna` fails on two nets that the ECO stage left (r15b). The RTL is frozen at
+PASS with 28 checks, in r15, r16 and r16b. The top passes 28 checks, DRC, LVS,
+antennas, `slack` in every mode with `shift` included, gate-level simulation of
+both netlists, equivalence, the RTL match, crossings, clocks and IR among them;
+`electrical` is open only on its `tool:` row (below). The whole r16b run failed
+only on `record`, whose figures in that commit were r14b's, and they were
+renewed with `--record`. The RTL is frozen at
 commit 1c2f443; one change after it (bf0531d, simulation checks only) names its
 reason, r13's gate-level stop. The run records are in [runs/](runs/index.rst),
 and the figures name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.088 ns | r15, r15b |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.049 ns, `shift` included | r15, r15b |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.065 ns | r15, r16b |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.050 ns, `shift` included | r15, r16b |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r15b |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r16b |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
 | Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r15 |
 | Utilization | 52% partition, 50% top | partition 52.1% (r03); top 45.4% at placement, outside 50% +/- 3 points | r03, r15 |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r15b |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r15b |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r15b |
-| DRC, LVS | clean | clean at both levels | r15b |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r15b |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r15b |
-| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.088 ns and hold +0.037 ns in every mode; port window 1.274 ns, shift window 1.866 ns at slow | `make flat-timing`, r15b |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 27 checks pass; `antenna` fails (2 nets), `electrical` open on its `tool:` row | r15, r15b |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16b |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r16b |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r16b |
+| DRC, LVS | clean | clean at both levels | r16b |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r16b |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r16b |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.065 ns and hold +0.037 ns in every mode; port window 1.272 ns, shift window 1.866 ns at slow | `make flat-timing`, r16b |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 28 checks pass, `electrical` open on its `tool:` row | r15, r16b |
 
 Closed:
 
@@ -77,24 +81,18 @@ Closed:
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
-- Top `antenna`: two nets on Metal3 over the ratio of 200 in r15b,
-  `part_cfg_wdata[121]` (212.06) and `part_wr_ptr[32]` (391.55). The ECO's
-  first round left them after its two rounds of diodes, and the second round
-  found no timing or electrical miss and did no routing. c26ad79 repairs what
-  the last routed round leaves; the layout of that commit has not been signed
-  off yet.
 - Top `electrical`: the 521 ADC ports, whose buffers stand inside the
   partition. Sign-off reads the partition as a black box and cannot see them (a
   `tool:` reason, tried again this session with signoff 1.6d); `make port-buffers`
   stands in for it. Because the pending row covers the whole check, another
   electrical miss would also show as OPEN, so each run's electrical items are
-  read in its record (r15a had two slew misses there; r15b none).
+  read in its record (r15a had two slew misses there; r15b and r16b none).
 - Top utilization at placement is 45.4%, outside the planned 50% +/- 3 points,
   since the placer's buffers are no longer kept. Six strip rows instead of eight
   give 49.5% at placement, but the buffers that the tree builder and the
   repair put over the partitions then lie beyond the legalizer's reach (r15).
-- Flat timing fails on the two clock windows only (port 1.266 ns against 1.0 ns,
-  shift 1.799 ns against 1.2 ns at slow). The port window is the top's spread
+- Flat timing fails on the two clock windows only (r16b: port 1.272 ns against
+  1.0 ns, shift 1.866 ns against 1.2 ns at slow). The port window is the top's spread
   at its port registers plus the 0.6 ns by which the partitions' registers lead
   the top's mean, a lead that the ADC beats need for hold, since they run from
   the top edge into the partitions with no row for a hold buffer; closing both
