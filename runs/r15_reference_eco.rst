@@ -245,6 +245,14 @@ synthesized cells, 215,180 um2, 2.326 m of wire, 115.26 mW, setup +0.0653 ns,
 hold +0.0495 ns. The partition's sign-off in the same run: SIGNOFF PASS, 28
 checks, same figures.
 
+A whole ``signoff run signoff/zsd_top.toml -j 8`` on the same layout at
+2e86d1a, with the renewed figures:
+
+::
+
+   OPEN  electrical   27 of 28 items passed, 126 s
+   SIGNOFF OPEN zsd_top (not signed off): 29 passed; open: electrical; not applicable: lock, frozen, rebuilt, faults
+
 Own checks: the top's floorplan check (utilization 45.4%) and flat timing's
 clock windows fail (port 1.272 ns, shift 1.866 ns at slow); flat setup is
 +0.065 ns at slow, and hold +0.075 ns at slow in ``shift`` and +0.037 ns at

@@ -27,7 +27,9 @@ antennas, `slack` in every mode with `shift` included, gate-level simulation of
 both netlists, equivalence, the RTL match, crossings, clocks and IR among them;
 `electrical` is open only on its `tool:` row (below). The whole r16b run failed
 only on `record`, whose figures in that commit were r14b's, and they were
-renewed with `--record`. The RTL is frozen at
+renewed with `--record`; a whole `signoff run signoff/zsd_top.toml` on the same
+layout at 2e86d1a then ended in SIGNOFF OPEN with 29 checks passed and
+`electrical` open on that row alone. The RTL is frozen at
 commit 1c2f443; one change after it (bf0531d, simulation checks only) names its
 reason, r13's gate-level stop. The run records are in [runs/](runs/index.rst),
 and the figures name the record they come from.
@@ -49,7 +51,7 @@ and the figures name the record they come from.
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r16b |
 | Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r16b |
 | Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.065 ns and hold +0.037 ns in every mode; port window 1.272 ns, shift window 1.866 ns at slow | `make flat-timing`, r16b |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top 28 checks pass, `electrical` open on its `tool:` row | r15, r16b |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN, 29 checks pass, `electrical` open on its `tool:` row only | r15, r16b |
 
 Closed:
 
