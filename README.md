@@ -85,7 +85,7 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
 - Top `electrical`: the 521 ADC ports, whose buffers stand inside the
   partition. Sign-off reads the partition as a black box and cannot see them (a
-  `tool:` reason, tried again this session with signoff 1.6d); `make port-buffers`
+  `tool:` reason, tried again with signoff 1.6d on r16b); `make port-buffers`
   stands in for it. Because the pending row covers the whole check, another
   electrical miss would also show as OPEN, so each run's electrical items are
   read in its record (r15a had two slew misses there; r15b and r16b none).
