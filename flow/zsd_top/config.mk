@@ -112,7 +112,17 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export SHIFT_BALANCE        = u_test_ctrl.u_fab_clk_mux.u_cell fab_clk core_clk
 export CTS_BUF_DISTANCE     = 150
-export PARTITION_LEAD       = zsd_part core_clk 0.6
+# The partitions' clk pins within 0.1 ns of each other (a sg13g2_buf_8 at a
+# pin adds about 0.09 ns), and their registers 0.3 ns ahead of the mean at the
+# top's registers, both at slow. In r16b the beats kept 0.27 ns of hold at
+# fast with a lead of 0.19 ns there (0.52 ns at slow), so 0.3 ns at slow
+# leaves them about 0.2 ns.
+export PARTITION_BALANCE    = zsd_part core_clk 0.1
+export PARTITION_LEAD       = zsd_part core_clk 0.3
+# Resistance (kohm/um) and capacitance (pF/um, typical) of the clock nets
+# extracted in r16b: 59.9 kohm and 9.5 pF over 89.9 mm. The platform's
+# estimate put 0.76 ns more on the core tree at slow than the extraction.
+export CLOCK_WIRE_RC        = 0.666E-03 0.106E-03
 
 # ROUTING
 # TopMetal1 is taken down by half, because the router could not keep its
@@ -144,6 +154,11 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_UPSIZE       = 1
 export ECO_SETUP_MARGIN = 0.15
 export ECO_SETUP_BUFFERING = 1
+# The partitions' clk pins, their lead and the shift trees are corrected on
+# the extracted wires in both rounds, to within 0.1 ns where the steps of
+# the delay ladder allow (see eco.tcl).
+export ECO_BALANCE_ROUNDS    = 2
+export ECO_BALANCE_TOLERANCE = 0.1
 export ECO_SKEW_BUFFER  = sg13g2_buf_2
 export ECO_SKEW_ROOM    = 0.15
 export ECO_SKEW_ROUNDS  = 2
