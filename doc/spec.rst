@@ -979,9 +979,10 @@ Clock arrival across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's core tree feeds each partition's ``clk`` early, so that the partition's
-registers lead the mean arrival at the top's registers by about 0.3 ns at slow.
+registers lead the mean arrival at the top's registers by about 0.5 ns at slow.
 The ADC beats, which have no top register, get their hold margin from that lead
-(r16b: 0.27 ns of hold at fast with a lead of 0.19 ns there). The partitions'
+(r16b: 0.27 ns of hold at fast with a lead of 0.52 ns at slow; r17b: 0.07 ns with
+0.26 ns). The partitions'
 ``clk`` pins are balanced to within 0.1 ns of each other, and in ``shift`` the
 fabric tree's mean to within 0.1 ns of the core tree's, all three on the
 extracted wires as well as at the tree.
@@ -998,7 +999,7 @@ the worst clock-pin slew.
      - Arrival window
    * - ``func``, ``bist``
      - both ends of the partition-port paths and the packer's read registers, both levels
-     - 1.0 ns (the 0.3 ns lead, the spread of each tree and what the balance leaves)
+     - 1.0 ns (the 0.5 ns lead, the spread of each tree and what the balance leaves)
    * - ``shift``
      - every scan register of both levels, core and fabric trees
      - 1.2 ns (the setup uncertainty of ``scan_clk``)
