@@ -979,13 +979,8 @@ Clock arrival across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's core tree feeds each partition's ``clk`` early, so that the partition's
-registers lead the mean arrival at the top's registers by about 0.5 ns at slow.
-The ADC beats, which have no top register, get their hold margin from that lead
-(r16b: 0.27 ns of hold at fast with a lead of 0.52 ns at slow; r17b: 0.07 ns with
-0.26 ns). The partitions'
-``clk`` pins are balanced to within 0.1 ns of each other, and in ``shift`` the
-fabric tree's mean to within 0.1 ns of the core tree's, all three on the
-extracted wires as well as at the tree.
+registers lead the mean arrival at the top's registers by about 0.6 ns at slow.
+The ADC beats, which have no top register, get their hold margin from that lead.
 The registers at both ends of every partition-port path, and the packer's read
 registers, must arrive within the limits below at every corner. The flat-timing
 run measures them, together with the insertion delay of each register group and
@@ -999,7 +994,7 @@ the worst clock-pin slew.
      - Arrival window
    * - ``func``, ``bist``
      - both ends of the partition-port paths and the packer's read registers, both levels
-     - 1.0 ns (the 0.5 ns lead, the spread of each tree and what the balance leaves)
+     - 1.0 ns (the 0.6 ns lead and 0.4 ns of spread)
    * - ``shift``
      - every scan register of both levels, core and fabric trees
      - 1.2 ns (the setup uncertainty of ``scan_clk``)

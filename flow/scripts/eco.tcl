@@ -17,14 +17,6 @@ extract $::env(IN_DB)
 set ::env(EARLY_SPEF) $::env(BUILD_DIR)/eco
 source $::env(SCRIPTS)/open.tcl
 source $::env(SCRIPTS)/setup_repair.tcl
-source $::env(SCRIPTS)/clock_balance.tcl
-# A level without partitions or clock muxes names none of these.
-foreach {name default} {ECO_BALANCE_ROUNDS 0 ECO_BALANCE_TOLERANCE 0.1 PARTITION_BALANCE {} PARTITION_LEAD {}
-    SHIFT_BALANCE {}} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $default
-  }
-}
 
 set_dont_use $::env(DONT_USE_CELLS)
 set report_dir $::env(BUILD_DIR)/reports
@@ -202,39 +194,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # nets for it put a sg13g2_buf_1 into the partition's reset tree (0.45 ns
   # more on recovery), so repair_design runs only for slew and load misses.
   global_route -start_incremental
-
-  # CLOCK BALANCE
-  # The tree stage balances the partitions' clk pins, their lead and the shift
-  # trees on estimated wires. In r16b the extraction then put the partitions'
-  # pins 0.6 to 0.8 ns earlier at slow than the estimate, 0.22 ns apart, and
-  # the fabric tree 0.81 ns after the core tree in shift, which left the flat
-  # clock windows at 1.272 ns (port) and 1.866 ns (shift). The first
-  # ECO_BALANCE_ROUNDS rounds correct them on the extracted wires: early
-  # partition pins get a delay cell, and the lead and shift chains step their
-  # cells along a ladder of delays; a lead over its target is taken back by
-  # the same cell at every partition pin. New nets have no extraction until
-  # the next round.
-  if {$round <= $::env(ECO_BALANCE_ROUNDS)} {
-    if {[llength $::env(PARTITION_BALANCE)]} {
-      lassign $::env(PARTITION_BALANCE) master clock
-      set count [balance_partitions $master $clock $::env(ECO_BALANCE_TOLERANCE) eco_partition_balance_$round {}]
-      puts "eco round $round: $count delay cells at partition clk pins"
-    }
-    if {[llength $::env(PARTITION_LEAD)]} {
-      lassign $::env(PARTITION_LEAD) master clock target
-      set count [lower_lead $master $clock $target $::env(ECO_BALANCE_TOLERANCE) eco_partition_lead_$round]
-      if {$count} {
-        puts "eco round $round: $count delay cells at partition clk pins for the lead"
-      }
-      trim_chain "eco round $round: partition lead" partition_lead_ [list partition_lead $master $clock] \
-        $target $::env(ECO_BALANCE_TOLERANCE)
-    }
-    if {[llength $::env(SHIFT_BALANCE)]} {
-      lassign $::env(SHIFT_BALANCE) mux_name short long
-      trim_chain "eco round $round: $short lag in shift" shift_balance_ [list fabric_lag $short $long] \
-        0.0 $::env(ECO_BALANCE_TOLERANCE)
-    }
-  }
 
   # USEFUL SKEW
   # A register whose setup misses on the extracted wires takes a clock

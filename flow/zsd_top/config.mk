@@ -112,20 +112,7 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export SHIFT_BALANCE        = u_test_ctrl.u_fab_clk_mux.u_cell fab_clk core_clk
 export CTS_BUF_DISTANCE     = 150
-# The partitions' clk pins within 0.1 ns of each other (a sg13g2_buf_8 at a
-# pin adds about 0.09 ns), and their registers 0.5 ns ahead of the mean at the
-# top's registers, both at slow. The lead buys the beats' hold and the setup
-# of the partitions' replies and scan_out paths, and it counts in full
-# against the 1.0 ns port window. In r16b u_part3's lead of 0.52 ns left its
-# beats 0.27 ns of hold at fast; with the lead at 0.26 ns (r17b) the beats kept
-# 0.07 ns, and u_part0's scan_out[1] to its port, which had 0.91 ns of setup
-# with a lead of 0.83 ns, missed by 0.27 ns.
-export PARTITION_BALANCE    = zsd_part core_clk 0.1
-export PARTITION_LEAD       = zsd_part core_clk 0.5
-# Resistance (kohm/um) and capacitance (pF/um, typical) of the clock nets
-# extracted in r16b: 59.9 kohm and 9.5 pF over 89.9 mm. The platform's
-# estimate put 0.76 ns more on the core tree at slow than the extraction.
-export CLOCK_WIRE_RC        = 0.666E-03 0.106E-03
+export PARTITION_LEAD       = zsd_part core_clk 0.6
 
 # ROUTING
 # TopMetal1 is taken down by half, because the router could not keep its
@@ -148,12 +135,8 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # first rerouted 1,132 nets and left setup at -0.004 ns and three antenna
 # misses; the second changed 22 cells and 47 nets and ended at setup +0.198 ns
 # and hold +0.039 ns at fast, with no antenna miss. Each round's detailed
-# routing runs over the whole die, about 45 minutes at 8 threads. Three
-# rounds since the clock balance (below) edits the clocks in the first two:
-# in r17b the second round's edits and reroute left setup at -0.274 ns and
-# hold at -0.037 ns, with no round after them. A round with nothing to repair
-# ends the stage.
-export ECO_ROUNDS       = 3
+# routing runs over the whole die, about 45 minutes at 8 threads.
+export ECO_ROUNDS       = 2
 # A load miss of 321 fF against 300 fF came back after the last round's
 # rerouting with 10%. Misses that repair_design leaves take their driver one
 # size up (ECO_UPSIZE).
@@ -161,11 +144,6 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_UPSIZE       = 1
 export ECO_SETUP_MARGIN = 0.15
 export ECO_SETUP_BUFFERING = 1
-# The partitions' clk pins, their lead and the shift trees are corrected on
-# the extracted wires in both rounds, to within 0.1 ns where the steps of
-# the delay ladder allow (see eco.tcl).
-export ECO_BALANCE_ROUNDS    = 2
-export ECO_BALANCE_TOLERANCE = 0.1
 export ECO_SKEW_BUFFER  = sg13g2_buf_2
 export ECO_SKEW_ROOM    = 0.15
 export ECO_SKEW_ROUNDS  = 2

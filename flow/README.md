@@ -80,25 +80,10 @@ setup and hold are repaired with both corners loaded (hold margin 0.05 ns).
 At the top the beats run from the top edge straight into the partitions, with
 no row for a hold buffer, and their budget counts from the mean clock arrival
 at the top's registers. With the partitions' registers level with that mean,
-the beats missed hold by 0.42 ns at the slow corner in r08. Delay cells are
-therefore placed at the root of the top's register tree until the partitions'
-registers lead the top's mean by 0.5 ns at slow (`PARTITION_LEAD`; 0.6 ns up to
-r16b). In r16b `u_part3`'s lead of 0.52 ns left its beats 0.27 ns of hold at
-fast; with the lead at 0.26 ns (r17b) they kept 0.07 ns, and `u_part0`'s
-`scan_out[1]` to its port missed setup by 0.27 ns.
-Before that, the partitions' `clk` pins are balanced to within 0.1 ns of each
-other by buffers in front of the early ones (`PARTITION_BALANCE`), placed in the
-strip row under each pin, one at a time at the earliest pin.
-
-The tree is balanced on estimated wires, and the platform's clock wire estimate
-(2.49 ohm and 0.145 fF a micron) was far from the top's extraction (0.67 ohm
-and 0.106 fF a micron over r16b's 89.9 mm of clock nets): in r16b the partitions'
-pins came out 0.6 to 0.8 ns earlier at slow than at the tree, 0.22 ns apart,
-the lead 0.52 to 0.85 ns instead of 0.6, and the fabric tree 0.81 ns behind the
-core tree in shift. The flat clock windows then failed (port 1.272 ns against
-1.0, shift 1.866 ns against 1.2). The top now estimates its clock wires with
-r16b's extracted values (`CLOCK_WIRE_RC`), and the ECO stage measures and
-corrects all three on the extracted wires (below).
+the beats missed hold by 0.42 ns at the slow corner. Delay cells are therefore
+placed at the root of the top's register tree until the partitions' registers
+lead the top's mean by 0.6 ns (`PARTITION_LEAD`). Four cells took the lead from
+-0.23 to +0.69 ns.
 
 Setup repair can string a long series of `rebuffer` cells on one path and then
 give up on it. After the top's tree it put 22 of them on `trig_valid`, which
@@ -171,16 +156,7 @@ also count the tester's budgets from a register of their own for each
 direction: inputs from the latest register that arrives no later than
 sign-off's reference at any loaded corner, outputs from the earliest that
 arrives no earlier, since sign-off takes a separate reference at each corner
-and the flow loads two at once. In the top's first `ECO_BALANCE_ROUNDS`
-rounds the clocks are balanced again on the extracted wires, to within
-`ECO_BALANCE_TOLERANCE` (0.1 ns) at slow: a `sg13g2_buf_8` goes in front of the
-earliest partition `clk` pin until the pins agree; a lead over its target is
-taken back by the same delay cell in front of every partition pin (each delay
-cell with a `sg13g2_buf_8` after it to drive the pin: alone, a
-`sg13g2_dlygate4sd1_1` moved the pin by about 1 ns); and the cells of the lead
-chain and of the shift chain step along a ladder of delays (`sg13g2_buf_8`, then
-`sg13g2_dlygate4sd1_1`, `sd2_1` and `sd3_1`) while each step brings the lead to
-its target or the fabric tree's mean to the core tree's. Otherwise slew and load
+and the flow loads two at once. Otherwise slew and load
 are repaired on the extracted wires. A register whose setup misses gets a
 `sg13g2_buf_2` in front of its clock pin where its outgoing paths and its hold
 have 0.15 ns to spare (`ECO_SKEW_ROOM`), in the first `ECO_SKEW_ROUNDS` rounds
@@ -261,7 +237,7 @@ The outline follows from the partition and the notch:
 | Die | 5,690.2 x 1,138.04 um |
 | Notch | 1,138.0 x 227.6 um |
 | Partitions | 4 x 1,286 x 893 um, channels 20.08 um |
-| Band strip | over 4,086 um: 8 rows (30.2 um) right of `u_part2`'s halo, 3 rows (11.3 um) left of it |
+| Band strip | 8 rows (30.2 um) over 4,086 um |
 | Right column | 461 um of rows, 228 rows high (862 um) |
 | `u_out_buf`, `u_trig_queue` | at 500 um and 731 um above the core edge, both R0 |
 
@@ -270,15 +246,11 @@ placement blockage and routing obstructions on every layer, and no pins. The ban
 below the strip is a routing channel under a hard placement blockage, and so is
 the column above its rows. The die stays a rectangle in DEF.
 
-The band registers all stand right of `u_part2`. Left of its halo the strip
-held only repeaters and the tree, about 7,800 um2 in r16b (10% of eight rows),
-so there it is `STRIP_NARROW_ROWS` (3) rows high, and the band channel's
-blockage reaches up to those rows. The floorplan check counts a region of
-345,900 um2 and 49.1% utilization after detailed placement (r17a); with eight
-rows along the whole strip it was 373,800 um2 and 45.4% (r15). Six or seven
-rows along the whole strip left cells of the tree and of the repair that could
-not be legalized (r15). The column height (`COLUMN_ROWS`) ends at the queue's
-halo, and `BUFFER_Y` sets how much of it lies under `u_out_buf`.
+The floorplan check counts a region of 342,800 um2 and 48.3% utilization after
+detailed placement. The strip gives 92,700 um2, and the column below
+`u_out_buf` about 226,000 um2. The rest is the three rows between the SRAMs. The
+column height (`COLUMN_ROWS`) ends at the queue's halo, and `BUFFER_Y` sets how
+much of it lies under `u_out_buf`.
 
 ### Placement
 
