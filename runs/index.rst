@@ -249,3 +249,33 @@ and detailed routing.
      - 0
      - 215,180
      - `r15_reference_eco.rst <r15_reference_eco.rst>`_
+   * - r17a
+     - ``zsd_top``
+     - stepped strip: GDS, two ECO rounds and a last antenna pass, sign-off (27 checks pass; ``antenna`` fails on one net)
+     - +0.083
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 215,570
+     - `r17_strip_clock_balance.rst <r17_strip_clock_balance.rst>`_
+   * - r17b
+     - ``zsd_top``
+     - stepped strip and clock balance: final database, flat timing (both windows met); flow report figures
+     - -0.274
+     - -0.274
+     - -0.037
+     - 0
+     - 
+     - 
+     - `r17_strip_clock_balance.rst <r17_strip_clock_balance.rst>`_
+   * - r18
+     - both
+     - ``make signoff`` in a fresh clone with the clock balance: partition SIGNOFF PASS (same netlist as r16); top SIGNOFF FAIL on ``slack``
+     - -0.512
+     - 
+     - -0.071
+     - 0
+     - 0
+     - 215,590
+     - `r17_strip_clock_balance.rst <r17_strip_clock_balance.rst>`_

@@ -29,7 +29,12 @@ both netlists, equivalence, the RTL match, crossings, clocks and IR among them;
 only on `record`, whose figures in that commit were r14b's, and they were
 renewed with `--record`; a whole `signoff run signoff/zsd_top.toml` on the same
 layout at 2e86d1a then ended in SIGNOFF OPEN with 29 checks passed and
-`electrical` open on that row alone. The RTL is frozen at
+`electrical` open on that row alone. Later runs (r17a, r17b, r18 in
+[runs/r17_strip_clock_balance.rst](runs/r17_strip_clock_balance.rst)) tried a
+stepped band strip and a clock balance on the extracted wires; both were taken
+out again (below), so main's flow files are again those of c26ad79. r18, a
+fresh clone, built and signed off the partition once more (SIGNOFF PASS, 28
+checks, a netlist identical to r16's). The RTL is frozen at
 commit 1c2f443; one change after it (bf0531d, simulation checks only) names its
 reason, r13's gate-level stop. The run records are in [runs/](runs/index.rst),
 and the figures name the record they come from.
@@ -90,16 +95,31 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   electrical miss would also show as OPEN, so each run's electrical items are
   read in its record (r15a had two slew misses there; r15b and r16b none).
 - Top utilization at placement is 45.4%, outside the planned 50% +/- 3 points,
-  since the placer's buffers are no longer kept. Six strip rows instead of eight
-  give 49.5% at placement, but the buffers that the tree builder and the
-  repair put over the partitions then lie beyond the legalizer's reach (r15).
+  since the placer's buffers are no longer kept. Six or seven strip rows along
+  the whole band left cells of the tree and of the repair that could not be
+  legalized (r15). A strip of three rows left of `u_part2`, where it held only
+  repeaters and the tree, and eight right of it (bee6b72) placed at 49.1% and
+  passed the top's sign-off checks but `antenna` (one net, `part_cfg_rdata[65]`,
+  ratio 377.5 against 200, which the ECO stage's last antenna rounds took from
+  1 to 3 to 1) and the `electrical` `tool:` row (r17a, built in a copy of r16's
+  checkout, not a fresh clone). In r18, a fresh clone that carried the strip
+  with the clock balance below, DRC, LVS and `antenna` passed. The strip was
+  taken out again (1f45b93) to keep the adopted layout clean on antennas; a run
+  of the strip alone from a fresh clone did not fit in the session.
 - Flat timing fails on the two clock windows only (r16b: port 1.272 ns against
-  1.0 ns, shift 1.866 ns against 1.2 ns at slow). The port window is the top's spread
-  at its port registers plus the 0.6 ns by which the partitions' registers lead
-  the top's mean, a lead that the ADC beats need for hold, since they run from
-  the top edge into the partitions with no row for a hold buffer; closing both
-  needs the beats' hold found inside the partition instead. The flat script's
-  choice of the top's reference register has no fault case of its own yet.
+  1.0 ns, shift 1.866 ns against 1.2 ns at slow). The tree balances the
+  partitions' lead (0.6 ns, which the ADC beats need for hold) and the shift
+  trees on estimates that r16b's extraction missed by 0.5 to 0.8 ns: the
+  partitions led by 0.52 to 0.85 ns, and in shift the fabric tree lagged the
+  core tree by 0.81 ns. Balancing them again on the extracted wires in the ECO
+  stage brought both windows inside their limits (r17b: port 0.774 ns, shift
+  0.786 ns), but the smaller lead cost `u_part0`'s `scan_out[1]` its setup and
+  the beats their hold margin, and in r18 (a fresh clone, lead 0.5 ns, three ECO
+  rounds) the top failed sign-off's `slack` on both (-0.512 ns; -0.071 ns in
+  `shift` at fast); that change was taken out again (60a79e5). A next attempt
+  needs the ECO to raise the lead as well as lower it and `u_part0`'s `scan_out`
+  pins buffered at the pin. The flat script's choice of the top's reference
+  register has no fault case of its own yet.
 - The partition synthesizes to 19,926 cells here against r11's 20,055 from the
   same elaborated netlist; the cause was not traced.
 
