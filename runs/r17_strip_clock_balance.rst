@@ -73,8 +73,8 @@ the four-state simulation, the TopMetal2 spacing, each with its fault case, and
 the hand-off views were built) but flat timing, which failed on the port window,
 1.176 ns at slow, as with r16b's clocks before.
 
-Since sign-off's ``antenna`` failed on r17a and passed on r16b, and no run with
-more antenna rounds fitted in the session, the strip was taken out of main
+Since sign-off's ``antenna`` failed on r17a and passed on r16b, and no run of
+the strip with more antenna rounds was made, the strip was taken out of main
 again (1f45b93).
 
 Flat windows: where the time went

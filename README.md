@@ -105,7 +105,7 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   checkout, not a fresh clone). In r18, a fresh clone that carried the strip
   with the clock balance below, DRC, LVS and `antenna` passed. The strip was
   taken out again (1f45b93) to keep the adopted layout clean on antennas; a run
-  of the strip alone from a fresh clone did not fit in the session.
+  of the strip alone from a fresh clone has not been made.
 - Flat timing fails on the two clock windows only (r16b: port 1.272 ns against
   1.0 ns, shift 1.866 ns against 1.2 ns at slow). The tree balances the
   partitions' lead (0.6 ns, which the ADC beats need for hold) and the shift
