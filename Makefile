@@ -116,7 +116,7 @@ TOP_SPEF ?= build/zsd_top/final.spef
 FLAT_RUN = $(FLAT)/$(FLAT_DESIGN)
 FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-faults clock-arrival-faults tm2-spacing tm2-spacing-faults
+.PHONY: flat-timing flat-timing-faults clock-arrival-faults flat-reference-faults tm2-spacing tm2-spacing-faults
 
 flat-timing:
 	rm -rf $(FLAT_RUN) && mkdir -p $(FLAT_RUN)/in
@@ -182,6 +182,29 @@ clock-arrival-faults:
 	  echo "clock-arrival-faults: partitions without the fault broke the window"; exit 1; fi
 	@echo "clock-arrival-faults: failed as expected"
 
+# One of the two halves of the top's register tree (clknet_1_0_0, 745 of its
+# 1,509 flops at r16b) gets 100 times its wire resistance on the top's SPEF.
+# Its buffers restore the slew, so that half arrives later as one group and no
+# register is left near the mean. The port budget reference must then be
+# refused.
+REFERENCE_FAULTS = $(FLAT)/reference_faults
+
+flat-reference-faults:
+	rm -rf $(REFERENCE_FAULTS) && mkdir -p $(REFERENCE_FAULTS)
+	cp $(PART_NETLIST) $(REFERENCE_FAULTS)/zsd_part.v
+	cp $(PART_SPEF) $(REFERENCE_FAULTS)/zsd_part.spef
+	cp $(TOP_NETLIST) $(REFERENCE_FAULTS)/zsd_top.v
+	cp $(TOP_SPEF) $(REFERENCE_FAULTS)/zsd_top.spef
+	python3 tests/cases/slow_clock_net.py $(REFERENCE_FAULTS)/zsd_top.v $(REFERENCE_FAULTS)/zsd_top.spef \
+	  $(REFERENCE_FAULTS)/zsd_top_split_clock.spef --nets '^clknet_1_0_0_core_clk_tree_regs$$' --factor 100
+	if FLAT_DESIGN=zsd_top FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(REFERENCE_FAULTS)/func/slow \
+	  FLAT_PART_NETLIST=$(REFERENCE_FAULTS)/zsd_part.v FLAT_PART_SPEF=$(REFERENCE_FAULTS)/zsd_part.spef \
+	  FLAT_TOP_NETLIST=$(REFERENCE_FAULTS)/zsd_top.v FLAT_TOP_SPEF=$(REFERENCE_FAULTS)/zsd_top_split_clock.spef \
+	  $(FLAT_STA) >$(REFERENCE_FAULTS)/run.log 2>&1; then \
+	  echo "flat-reference-faults: the split clock arrivals passed unnoticed"; exit 1; fi
+	grep '^FLAT FAIL: port budget reference for core_clk, .* ns from the mean of .* over 0.1 ns' $(REFERENCE_FAULTS)/run.log
+	@echo "flat-reference-faults: failed as expected"
+
 # TOPMETAL2 SPACING
 # The top's final GDS, or a DEF written from a copy of any of its databases
 # (make tm2-spacing TM2_ODB=build/zsd_top/12_global_route.odb).
@@ -234,7 +257,7 @@ OWN_CHECKS = check-floorplan-part check-floorplan-top check-floorplan-faults \
              port-buffers port-buffers-faults \
              scan-shift-part scan-shift-top scan-shift-faults \
              four-state four-state-faults \
-             flat-timing flat-timing-faults clock-arrival-faults \
+             flat-timing flat-timing-faults clock-arrival-faults flat-reference-faults \
              tm2-spacing tm2-spacing-faults handoff-faults
 
 own-checks: gds-top

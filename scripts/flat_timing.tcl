@@ -173,8 +173,18 @@ proc top_reference {clock} {
         fail "$clock reaches every top register inverted"
     }
     lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
-    puts "port budget reference for $clock: $label, [format %.3f [expr {$off * 1e9}]] ns from the mean of\
-      [dict size $own] top registers"
+    set off_ns [format %.3f [expr {$off * 1e9}]]
+    puts "port budget reference for $clock: $label, $off_ns ns from the mean of [dict size $own] top registers"
+
+    # The nearest register lay 0.019 ns from the mean at worst in r16b (core_clk
+    # at slow), so 0.1 ns leaves five times that. A reference farther off means
+    # the top's arrivals no longer gather around their mean, and the port
+    # budgets would count from an arrival that far from it.
+    set limit_ns 0.1
+    if {$off_ns > $limit_ns} {
+        fail "port budget reference for $clock, $label, is $off_ns ns from the mean of [dict size $own] top\
+          registers, over $limit_ns ns"
+    }
     return [list -clock $name -reference_pin $pin]
 }
 if {$design eq "zsd_top"} {

@@ -1,26 +1,35 @@
 import argparse
 import re
 
-parser = argparse.ArgumentParser(description="Copy a SPEF with the resistance of some registers' clock nets scaled up")
+parser = argparse.ArgumentParser(description="Copy a SPEF with the resistance of some clock nets scaled up")
 parser.add_argument("netlist")
 parser.add_argument("spef")
 parser.add_argument("output")
 parser.add_argument("--registers", default=r"u_bank_port\.rd_data\[\d+\]", help="regular expression for instance names")
+parser.add_argument("--nets", help="regular expression for net names, in place of --registers")
 parser.add_argument("--factor", type=float, default=10000.0)
 arguments = parser.parse_args()
 
-# CLOCK NETS OF THE REGISTERS
+# CLOCK NETS
 with open(arguments.netlist) as source:
     netlist = source.read()
-pattern = re.compile(arguments.registers)
 nets = set()
-for match in re.finditer(r"^\s*\w+\s+\\?(\S+)\s*\((.*?)\);", netlist, re.MULTILINE | re.DOTALL):
-    instance, connections = match.groups()
-    clock = re.search(r"\.CLK\(\\?([^\s)]+)\s*\)", connections)
-    if pattern.search(instance) and clock:
-        nets.add(clock.group(1))
-if not nets:
-    raise SystemExit(f"no register matching {arguments.registers} with a CLK pin in {arguments.netlist}")
+if arguments.nets:
+    pattern = re.compile(arguments.nets)
+    for net in re.findall(r"\.\w+\(\\?([^\s()]+)\s*\)", netlist):
+        if pattern.search(net):
+            nets.add(net)
+    if not nets:
+        raise SystemExit(f"no net matching {arguments.nets} in {arguments.netlist}")
+else:
+    pattern = re.compile(arguments.registers)
+    for match in re.finditer(r"^\s*\w+\s+\\?(\S+)\s*\((.*?)\);", netlist, re.MULTILINE | re.DOTALL):
+        instance, connections = match.groups()
+        clock = re.search(r"\.CLK\(\\?([^\s)]+)\s*\)", connections)
+        if pattern.search(instance) and clock:
+            nets.add(clock.group(1))
+    if not nets:
+        raise SystemExit(f"no register matching {arguments.registers} with a CLK pin in {arguments.netlist}")
 
 # RESISTORS OF THOSE NETS
 names = {}
