@@ -44,11 +44,37 @@ verdict and the same figures.
 
 The extracted routed database met setup and hold before the ECO stage (setup
 +0.139 ns, hold +0.021 ns at fast in the flow's report), so its first round
-stopped with nothing to repair. The RTL that synthesis reads did not change
-between r11 (dc99b81) and this run: Yosys elaborates both commits' partition
-sources with ``-D SYNTHESIS`` to the same 1,546 cells and 13,682 wire bits. The
-flow gave another netlist on this machine all the same; the cause was not
-traced further.
+stopped with nothing to repair.
+
+The cell count fell from 20,055 to 19,926 because of bf0531d, which put the
+simulation checks of ``bank_port``, ``event_fifo``, ``flow_control`` and
+``beat_in`` inside ``ifndef SYNTHESIS``. Yosys defines ``SYNTHESIS``, so until
+then the ``assert`` blocks were elaborated into ``$check`` cells (six of them),
+and the ORFS script removes those (``chformal -remove``) only after the coarse
+passes, in which their logic took part. The function is the same, which
+sign-off's equivalence check shows at each level. The note above that both
+commits elaborate to the same cells was wrong: read with ``proc; flatten``,
+dc99b81's sources give 2,063 cells with the six checks and bef1bbc's give 2,022.
+Partition synthesis alone, run again on 2026-12-26 with today's tools (Yosys
+0.69+post), in clean clones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Cells after synthesis (SRAMs not counted)
+   * - dc99b81 (r11)
+     - 20,055
+   * - bef1bbc
+     - 19,926
+   * - bef1bbc with dc99b81's ``bank_port``, ``event_fifo`` and ``flow_control``
+     - 20,055
+   * - the same with one of the three files only
+     - 19,864 to 19,960
+
+The tools and the flow settings are not involved: the partition's synthesis
+settings and SDC are the same at both commits, and each commit gives its own
+recorded count on today's tools.
 
 Top, first attempt: global route did not converge
 -------------------------------------------------

@@ -84,7 +84,12 @@ Closed:
   both final netlists, the four-state reset simulation, flat timing with the
   clock arrival report across both levels, the TopMetal2 spacing and the hand-off
   SDC and Liberty writers. `make own-checks` runs all of them and names each one
-  that fails.
+  that fails. Flat timing refuses a port budget reference more than 0.1 ns from
+  the mean arrival at the top's registers (0.019 ns at worst on r16b), and
+  `make flat-reference-faults` shows it refusing one when half of the top's
+  register tree is slowed (1.328 ns off on r16b's files at `func`, slow).
+- The partition's synthesized count (19,926 against r11's 20,055) follows from
+  bf0531d, which took the simulation checks out of synthesis; see r14's record.
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
@@ -118,10 +123,7 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   rounds) the top failed sign-off's `slack` on both (-0.512 ns; -0.071 ns in
   `shift` at fast); that change was taken out again (60a79e5). A next attempt
   needs the ECO to raise the lead as well as lower it and `u_part0`'s `scan_out`
-  pins buffered at the pin. The flat script's choice of the top's reference
-  register has no fault case of its own yet.
-- The partition synthesizes to 19,926 cells here against r11's 20,055 from the
-  same elaborated netlist; the cause was not traced.
+  pins buffered at the pin.
 
 ## Building
 
