@@ -701,12 +701,22 @@ core of about 1,127,000 um2. The flow therefore sizes the outline from the cells
      - 476 um
    * - Band strip for top logic
      - 63 um
-     - 8 rows (30.2 um) over 4,086 um
+     - 8 rows (30.2 um) right of ``u_part2``, 3 rows (11.3 um) left of it, over 4,086 um
 
 The die height follows from the partition height and the notch at a fifth of the
 height (0.8 H = 893 + 7.8 + 10, so H = 1,138 um), and the width is 5 H. The top's
 logic placed at 169,100 um2, so 50% needs about 338,000 um2. The strip gives
 92,700 um2 and the column rows 235,000 um2, 51.6% in all (r04).
+
+Once the placer's buffers were no longer kept (r15), the top placed at about
+169,800 um2 in a region that had grown to 373,800 um2 with the strip at eight rows
+along its whole length: 45.4%. The band registers all stand right of
+``u_part2``, and left of it the strip held only repeaters and the tree, about
+7,800 um2 in r16b (10% of eight rows there). Left of ``u_part2``'s halo the strip
+is therefore three rows high. The region is then 345,900 um2 and the top places
+at 49.1% (r17a). A strip of six or seven rows along the whole length reached the
+same figure, but cells of the tree and of the repair could not then be legalized
+(r15).
 
 Top logic region
 ~~~~~~~~~~~~~~~~

@@ -47,6 +47,10 @@ export CORE_MARGIN   = 4.8
 export PART_LEFT     = 10.08
 export PART_CHANNEL  = 20.08
 export STRIP_ROWS    = 8
+# Left of u_part2 the strip holds no band register, and 3 rows carry its
+# repeaters and tree (r16b: 7,800 um2 of cells there, 10% of 8 rows).
+export STRIP_NARROW_ROWS = 3
+export STRIP_STEP_PART   = 2
 export COLUMN_ROWS   = 228
 export BAND_REGISTERS = u_rd_return u_cfg_band u_ptr_band
 export BAND_SPREAD    = 1.5

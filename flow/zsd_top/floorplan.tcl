@@ -14,8 +14,10 @@ set kept 0
 foreach row $rows {
   set box [$row getBBox]
   set y [$box yMin]
-  if {$y >= $strip_bottom && [$box yMax] <= $strip_top} {
+  if {$y >= $strip_narrow_bottom && [$box yMax] <= $strip_top} {
     set left $notch_right
+  } elseif {$y >= $strip_bottom && [$box yMax] <= $strip_top} {
+    set left $strip_step
   } elseif {[$box yMax] <= $column_top} {
     set left $column_left
   } else {
@@ -44,10 +46,13 @@ foreach layer [$tech getLayers] {
 }
 
 # BAND CHANNEL AND COLUMN TOP
-# The band below the strip is kept for the wires along the die. The column
-# has rows only as high as the top logic needs at the target utilization, and
-# the rest of it is blocked so that the region matches the rows.
+# The band below the strip is kept for the wires along the die; it reaches
+# up to the narrow part of the strip left of the step. The column has rows
+# only as high as the top logic needs at the target utilization, and the rest
+# of it is blocked so that the region matches the rows.
 create_blockage -region [list [expr {$notch_right / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {$strip_step / double($dbu)}] [expr {$strip_narrow_bottom / double($dbu)}]]
+create_blockage -region [list [expr {$strip_step / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {$column_left / double($dbu)}] [expr {$strip_bottom / double($dbu)}]]
 create_blockage -region [list [expr {$column_left / double($dbu)}] [expr {$column_top / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
@@ -56,5 +61,7 @@ create_blockage -region [list [expr {$column_left / double($dbu)}] [expr {$colum
 # The strip is closed to the top logic through global placement, because the
 # placer otherwise spreads the packer along the band. The band registers are
 # placed in it by the macro stage.
-create_blockage -region [list [expr {$notch_right / double($dbu)}] [expr {$strip_bottom / double($dbu)}] \
+create_blockage -region [list [expr {$notch_right / double($dbu)}] [expr {$strip_narrow_bottom / double($dbu)}] \
   [expr {$column_left / double($dbu)}] [expr {$strip_top / double($dbu)}]]
+create_blockage -region [list [expr {$strip_step / double($dbu)}] [expr {$strip_bottom / double($dbu)}] \
+  [expr {$column_left / double($dbu)}] [expr {$strip_narrow_bottom / double($dbu)}]]

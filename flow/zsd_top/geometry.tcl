@@ -33,6 +33,16 @@ proc top_geometry {} {
   dict set geometry strip_top $strip_top
   dict set geometry strip_bottom [expr {$strip_top - $::env(STRIP_ROWS) * $row_height}]
 
+  # Left of the halo of u_part<STRIP_STEP_PART> the strip is only
+  # STRIP_NARROW_ROWS high: the band registers stand right of it, and left of it
+  # the strip carries only repeaters and the tree (about 10% full at 8 rows in
+  # r16b).
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set step [expr {[dict get $geometry part_x$::env(STRIP_STEP_PART)] - $halo}]
+  set step [expr {[$core xMin] + (($step - [$core xMin]) / $site_width) * $site_width}]
+  dict set geometry strip_step $step
+  dict set geometry strip_narrow_bottom [expr {$strip_top - $::env(STRIP_NARROW_ROWS) * $row_height}]
+
   # Right column, from the halo of u_part3 to the core edge
   dict set geometry column_left [expr {[dict get $geometry part_x3] + $part_width + $halo}]
   dict set geometry column_top [expr {[$core yMin] + $::env(COLUMN_ROWS) * $row_height}]

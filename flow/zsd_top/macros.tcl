@@ -124,8 +124,8 @@ for {set p 3} {$p >= 0} {incr p -1} {
   set centre [expr {([dict get $geometry part_x$p] + $interface_x + $column_left) / 2}]
   set left [expr {min(max($centre - $width / 2, $notch_right), $right_limit - $width)}]
   set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_width) * $site_width}]
-  if {$left < $notch_right} {
-    error "band registers of u_part$p do not fit in the strip"
+  if {$left < $strip_step} {
+    error "band registers of u_part$p do not fit in the strip's full height"
   }
   set k 0
   foreach entry $flops {
