@@ -123,7 +123,11 @@ export ROUTING_ADJUSTMENTS   = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 To
 export ROUTE_SETUP_MARGIN    = 0.2
 export ROUTE_SLEW_MARGIN     = 20
 export ANTENNA_CELL          = sg13g2_antennanp
-export ANTENNA_ROUNDS        = 2
+# Up to four rounds of diodes at each step: in r17a the ECO's last rounds went
+# 1 -> 3 -> 1 violations (each round's rerouting makes new ones) and stopped
+# at two with part_cfg_rdata[65] at ratio 377.5 against 200. A round runs
+# only while a violation is left.
+export ANTENNA_ROUNDS        = 4
 export ANTENNA_GUARD_MASTERS = zsd_part
 
 # ECO
