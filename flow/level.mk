@@ -83,7 +83,7 @@ $(eval $(call settings_stamp,5_scan,SCAN_CHAINS))
 $(eval $(call settings_stamp,6_pdn,PDN_TCL))
 $(eval $(call settings_stamp,7_global_place,PLACE_DENSITY PLACE_ROUTABILITY $(if $(PLACE_KEEP_RESIZE),PLACE_KEEP_RESIZE) DONT_USE_CELLS))
 $(eval $(call settings_stamp,8_stitch,SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_FIRST SCAN_DOMAINS SYNC_FIRST_STAGES))
-$(eval $(call settings_stamp,9_repair,SETUP_SLACK_MARGIN DONT_USE_CELLS TIE_SHARE_DISTANCE TIE_MAX_FANOUT UNBUFFERED_PORTS))
+$(eval $(call settings_stamp,9_repair,SETUP_SLACK_MARGIN DONT_USE_CELLS TIE_SHARE_DISTANCE TIE_MAX_FANOUT UNBUFFERED_PORTS PARTITION_REPEATER))
 $(eval $(call settings_stamp,10_detail_place,))
 
 LEVEL_TCL = $(wildcard $(LEVEL_DIR)/geometry.tcl)
@@ -98,18 +98,18 @@ $(eval $(call openroad_stage,9_repair,8_stitch,$(SCRIPTS)/repair.tcl))
 $(eval $(call openroad_stage,10_detail_place,9_repair,$(SCRIPTS)/detail_place.tcl))
 
 # CLOCK TREE TO FILL
-$(eval $(call settings_stamp,11_cts,SRAM_MASTERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST CTS_ROOT_BUF CTS_BUF_DISTANCE SHIFT_BALANCE PARTITION_LEAD \
+$(eval $(call settings_stamp,11_cts,SRAM_MASTERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST CTS_ROOT_BUF CTS_BUF_DISTANCE SHIFT_BALANCE PARTITION_TRIM PARTITION_LEAD CLOCK_WIRE_RC \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call settings_stamp,12_global_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS \
   ANTENNA_CELL ANTENNA_GUARD_MASTERS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call settings_stamp,13_detail_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_ROUNDS))
-$(eval $(call settings_stamp,13_eco,ECO_ROUNDS ECO_SKEW_ROUNDS ECO_UPSIZE ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_BUFFERING ECO_SKEW_BUFFER ECO_SKEW_ROOM ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_RESET_PORTS ECO_RESET_BUFFER HOLD_SLACK_MARGIN ANTENNA_CELL ANTENNA_ROUNDS DONT_USE_CELLS))
+$(eval $(call settings_stamp,13_eco,ECO_ROUNDS ECO_TRIM_ROUNDS ECO_TRIM_TOLERANCE PARTITION_TRIM PARTITION_LEAD SHIFT_BALANCE ECO_SKEW_ROUNDS ECO_UPSIZE ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_BUFFERING ECO_SKEW_BUFFER ECO_SKEW_ROOM ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_RESET_PORTS ECO_RESET_BUFFER HOLD_SLACK_MARGIN ANTENNA_CELL ANTENNA_ROUNDS DONT_USE_CELLS))
 $(eval $(call settings_stamp,14_fill,FILL_CELLS))
 
-$(eval $(call openroad_stage,11_cts,10_detail_place,$(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/setup_repair.tcl))
+$(eval $(call openroad_stage,11_cts,10_detail_place,$(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,12_global_route,11_cts,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,13_detail_route,12_global_route,$(SCRIPTS)/detail_route.tcl))
-$(eval $(call openroad_stage,13_eco,13_detail_route,$(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/setup_repair.tcl))
+$(eval $(call openroad_stage,13_eco,13_detail_route,$(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,14_fill,13_eco,$(SCRIPTS)/fill.tcl))
 
 # FINAL VIEWS

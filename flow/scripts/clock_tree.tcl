@@ -146,6 +146,18 @@ foreach entry $srams {
     >> $::env(BUILD_DIR)/reports/cts_sram_read.rpt
 }
 
+# PARTITION TRIMS
+# The ECO stage sizes these pairs for each partition's lead on the extracted
+# wires (see clock_balance.tcl).
+source $::env(SCRIPTS)/clock_balance.tcl
+if {[info exists ::env(PARTITION_TRIM)] && [llength $::env(PARTITION_TRIM)]} {
+  lassign $::env(PARTITION_TRIM) master delay_cell drive_cell
+  foreach inst [get_cells -filter "ref_name == $master"] {
+    add_partition_trim [get_full_name $inst] $delay_cell $drive_cell
+  }
+  estimate_parasitics -placement
+}
+
 # PARTITION LEAD
 # The beats run from the top edge straight into the partitions, with no row
 # for a hold buffer on the way, and their budget counts from the mean clock
@@ -154,32 +166,6 @@ foreach entry $srams {
 # top's register tree until the partitions' registers lead that mean by the
 # given time. A partition's own insertion delay is the clock tree path of its
 # Liberty view.
-proc partition_lead {master clock} {
-  set insertion ""
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if {[file tail $lib] eq "${master}_slow.lib"} {
-      set file [open $lib]
-      regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} [read $file] -> insertion
-      close $file
-    }
-  }
-  if {$insertion eq ""} {
-    error "no clock tree path for $master in SLOW_LIB_FILES"
-  }
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    lappend times [dict get $corners slow]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
-  set latest 0.0
-  foreach inst [get_cells -filter "ref_name == $master"] {
-    set vertex [lindex [[get_pins [get_full_name $inst]/clk] vertices] 0]
-    set arrival [dict get [::clock_arrival::at_vertex $vertex rise] $clock slow]
-    set latest [expr {max($latest, $arrival * 1e9 + $insertion)}]
-  }
-  return [expr {$mean - $latest}]
-}
-
 if {[llength $::env(PARTITION_LEAD)]} {
   lassign $::env(PARTITION_LEAD) master clock target
   set root [get_cells clkbuf_regs_0_$clock]
@@ -207,21 +193,6 @@ if {[llength $::env(PARTITION_LEAD)]} {
 # In shift scan_clk drives both trees through the clock muxes, so the shorter
 # tree is built up to the mean latency of the longer one with delay cells at
 # its mux output. Both are measured on scan_clk at the slow corner.
-proc shift_gap {short long} {
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  set scan [dict get $all scan_clk]
-  foreach clock [list $short $long] {
-    set times {}
-    foreach pin [dict keys [dict get $all $clock]] {
-      if {[dict exists $scan $pin slow]} {
-        lappend times [dict get $scan $pin slow]
-      }
-    }
-    set mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return [expr {($mean($long) - $mean($short)) * 1e9}]
-}
-
 if {[llength $::env(SHIFT_BALANCE)]} {
   lassign $::env(SHIFT_BALANCE) mux_name short long
   set mux [$block findInst $mux_name]

@@ -17,6 +17,13 @@ extract $::env(IN_DB)
 set ::env(EARLY_SPEF) $::env(BUILD_DIR)/eco
 source $::env(SCRIPTS)/open.tcl
 source $::env(SCRIPTS)/setup_repair.tcl
+source $::env(SCRIPTS)/clock_balance.tcl
+foreach {name default} {ECO_TRIM_ROUNDS 0 ECO_TRIM_TOLERANCE 0.05 PARTITION_TRIM {} PARTITION_LEAD {}
+    SHIFT_BALANCE {}} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $default
+  }
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 set report_dir $::env(BUILD_DIR)/reports
@@ -182,10 +189,29 @@ proc upsize_drivers {round} {
 define_process_corner -ext_model_index 0 X
 set database $::env(IN_DB)
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {[read_extraction $database "eco round $round"] == 0} {
+  set misses [read_extraction $database "eco round $round"]
+  set before [cell_state]
+
+  # CLOCK TRIMS
+  # The tree stage sets the partitions' lead and the shift trees on estimated
+  # wires, which r16b's extraction moved by 0.5 to 0.8 ns. The first
+  # ECO_TRIM_ROUNDS rounds size the trim pairs at the partitions' clk pins and
+  # the cells of the shift chain on the extracted wires.
+  set trimmed 0
+  if {$round <= $::env(ECO_TRIM_ROUNDS)} {
+    if {[llength $::env(PARTITION_TRIM)] && [llength $::env(PARTITION_LEAD)]} {
+      lassign $::env(PARTITION_LEAD) master clock target
+      incr trimmed [size_partition_trims $master $clock $target "eco round $round: partition trim"]
+    }
+    if {[llength $::env(SHIFT_BALANCE)]} {
+      lassign $::env(SHIFT_BALANCE) mux_name short long
+      incr trimmed [trim_chain "eco round $round: $short lag in shift" shift_balance_ [list fabric_lag $short $long] \
+        0.0 $::env(ECO_TRIM_TOLERANCE)]
+    }
+  }
+  if {$misses == 0 && $trimmed == 0} {
     break
   }
-  set before [cell_state]
 
   # REPAIR
   # Slew and load are repaired on the extracted wires, then hold, then setup

@@ -54,6 +54,14 @@ foreach command {set_layer_rc set_wire_rc} {
   }]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's clock wire estimate (2.49 ohm and 0.145 fF a micron) is the
+# mean of small blocks. A level whose clock runs over long trunks names the
+# resistance and capacitance a micron of its own extracted clock nets in
+# CLOCK_WIRE_RC (kohm and pF a micron, capacitance before RC_CAP_SCALE).
+if {[info exists ::env(CLOCK_WIRE_RC)] && $::env(CLOCK_WIRE_RC) ne ""} {
+  lassign $::env(CLOCK_WIRE_RC) clock_resistance clock_capacitance
+  set_wire_rc -clock -resistance $clock_resistance -capacitance $clock_capacitance
+}
 foreach command {set_layer_rc set_wire_rc} {
   rename $command {}
   rename platform_$command $command

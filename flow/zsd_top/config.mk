@@ -102,6 +102,8 @@ export HOLD_SLACK_MARGIN  = 0.05
 export TIE_SHARE_DISTANCE = 30
 export TIE_MAX_FANOUT     = 8
 export UNBUFFERED_PORTS   = adc_*
+# Partition outputs with no load within 100 um get a sg13g2_buf_8 at the pin.
+export PARTITION_REPEATER = zsd_part sg13g2_buf_8 100
 
 # CLOCK TREE
 # Leaves of 8 at most, because the kit's fanout limit of 8 holds for clocks too.
@@ -112,7 +114,17 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export SHIFT_BALANCE        = u_test_ctrl.u_fab_clk_mux.u_cell fab_clk core_clk
 export CTS_BUF_DISTANCE     = 150
-export PARTITION_LEAD       = zsd_part core_clk 0.6
+# Each partition's clk pin is driven by a trim pair (delay cell, driver) that
+# the ECO stage sizes on the extracted wires, for a lead of 0.5 ns at slow
+# over the mean at the top's registers. In r16b the beats kept 0.27 ns of hold
+# at fast with a lead of 0.52 ns at slow, and the port window is the lead and
+# about 0.45 ns of spread.
+export PARTITION_TRIM       = zsd_part sg13g2_dlygate4sd1_1 sg13g2_buf_8
+export PARTITION_LEAD       = zsd_part core_clk 0.5
+# Resistance (kohm/um) and capacitance (pF/um, typical) of the clock nets
+# extracted in r16b: 59.9 kohm and 9.5 pF over 89.9 mm. The platform's
+# estimate put 0.76 ns more on the core tree at slow than the extraction.
+export CLOCK_WIRE_RC        = 0.666E-03 0.106E-03
 
 # ROUTING
 # TopMetal1 is taken down by half, because the router could not keep its
@@ -140,7 +152,11 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # misses; the second changed 22 cells and 47 nets and ended at setup +0.198 ns
 # and hold +0.039 ns at fast, with no antenna miss. Each round's detailed
 # routing runs over the whole die, about 45 minutes at 8 threads.
-export ECO_ROUNDS       = 2
+export ECO_ROUNDS       = 3
+# The trim pairs and the shift chain are sized in the first two rounds, and
+# the third reads their rerouted nets.
+export ECO_TRIM_ROUNDS    = 2
+export ECO_TRIM_TOLERANCE = 0.05
 # A load miss of 321 fF against 300 fF came back after the last round's
 # rerouting with 10%. Misses that repair_design leaves take their driver one
 # size up (ECO_UPSIZE).

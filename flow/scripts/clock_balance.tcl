@@ -1,0 +1,172 @@
+# CLOCK TRIMS
+# Each partition's clk pin is driven by a pair of its own, a delay cell and a
+# driver, put in by the tree stage. The ECO stage sizes both cells of each
+# pair, and the cells of the shift chain, on the extracted wires. A new
+# master keeps every net as it is, so the extraction still holds for the
+# next reading, where a new cell would have had none.
+set ::trim_delays {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::trim_drives {sg13g2_buf_8 sg13g2_buf_16}
+
+# Clock tree path of the partition's slow Liberty view, in ns
+proc partition_insertion {master} {
+  set insertion ""
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] eq "${master}_slow.lib"} {
+      set file [open $lib]
+      regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} [read $file] -> insertion
+      close $file
+    }
+  }
+  if {$insertion eq ""} {
+    error "no clock tree path for $master in SLOW_LIB_FILES"
+  }
+  return $insertion
+}
+
+# Mean arrival at the top's own registers, slow corner, in ns
+proc top_register_mean {clock} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend times [dict get $corners slow]
+  }
+  if {![llength $times]} {
+    error "no register of the top on $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+}
+
+proc pin_arrival {pin clock} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] $clock slow] * 1e9}]
+}
+
+# By how much the top's mean follows the latest partition register
+proc partition_lead {master clock} {
+  set insertion [partition_insertion $master]
+  set latest ""
+  foreach inst [get_cells -filter "ref_name == $master"] {
+    set arrival [expr {[pin_arrival [get_full_name $inst]/clk $clock] + $insertion}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return [expr {[top_register_mean $clock] - $latest}]
+}
+
+# Puts the trim pair in front of a partition's clk pin, in the strip row
+# under it. The delay cell never drives the pin itself: in r17b a
+# sg13g2_dlygate4sd1_1 there moved the arrival by about 1 ns at slow.
+proc add_partition_trim {name delay_cell drive_cell} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set inst [$block findInst $name]
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([[$inst getBBox] yMin] - $halo - $row_height) / double($dbu)}]
+  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $drive_cell -location [list $x $y] \
+    -buffer_name clock_trim_${name}_drive
+  insert_buffer -load_pins [get_pins clock_trim_${name}_drive/A] -buffer_cell $delay_cell \
+    -location [list $x $y] -buffer_name clock_trim_${name}_delay
+}
+
+# Sizes each partition's trim pair for the lead nearest the target, trying
+# every pair of masters, and keeps the present pair unless another comes
+# 0.01 ns nearer. Returns the number of cells given a new master.
+proc size_partition_trims {master clock target label} {
+  set insertion [partition_insertion $master]
+  set mean [top_register_mean $clock]
+  set changed 0
+  foreach inst [get_cells -filter "ref_name == $master"] {
+    set name [get_full_name $inst]
+    set delay clock_trim_${name}_delay
+    set drive clock_trim_${name}_drive
+    if {![llength [get_cells -quiet $delay]] || ![llength [get_cells -quiet $drive]]} {
+      error "$label: no trim pair at $name/clk"
+    }
+    set start [list [get_property [get_cells $delay] ref_name] [get_property [get_cells $drive] ref_name]]
+    set best $start
+    set best_lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
+    set first_lead $best_lead
+    foreach delay_cell $::trim_delays {
+      foreach drive_cell $::trim_drives {
+        replace_cell $delay $delay_cell
+        replace_cell $drive $drive_cell
+        set lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
+        if {abs($lead - $target) < abs($best_lead - $target) - 0.01} {
+          set best [list $delay_cell $drive_cell]
+          set best_lead $lead
+        }
+      }
+    }
+    replace_cell $delay [lindex $best 0]
+    replace_cell $drive [lindex $best 1]
+    foreach old $start new $best {
+      if {$old ne $new} {
+        incr changed
+      }
+    }
+    puts [format "%s: %s lead %.3f ns with %s, %.3f ns with %s" $label $name $first_lead [join $start /] \
+      [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}] [join $best /]]
+  }
+  return $changed
+}
+
+# How much later, in ns, the registers of clock long see scan_clk than those
+# of clock short, on average.
+proc shift_gap {short long} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set scan [dict get $all scan_clk]
+  foreach clock [list $short $long] {
+    set times {}
+    foreach pin [dict keys [dict get $all $clock]] {
+      if {[dict exists $scan $pin slow]} {
+        lappend times [dict get $scan $pin slow]
+      }
+    }
+    set mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [expr {($mean($long) - $mean($short)) * 1e9}]
+}
+
+proc fabric_lag {short long} {
+  return [expr {-[shift_gap $short $long]}]
+}
+
+# Steps the cells of a delay chain (instances named prefix*) one rung at a
+# time along a ladder of delays, while each step brings the value that
+# measure returns, which grows with the chain's delay, nearer to target, and
+# stops within tolerance. Returns the number of steps.
+set ::delay_ladder {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc trim_chain {label prefix measure target tolerance} {
+  set value [{*}$measure]
+  set steps 0
+  while {abs($value - $target) > $tolerance} {
+    set direction [expr {$value > $target ? -1 : 1}]
+    set moved 0
+    foreach cell [get_cells -quiet ${prefix}*] {
+      set rung [lsearch -exact $::delay_ladder [get_property $cell ref_name]]
+      set next [expr {$rung + $direction}]
+      if {$rung < 0 || $next < 0 || $next >= [llength $::delay_ladder]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      replace_cell $name [lindex $::delay_ladder $next]
+      set trial [{*}$measure]
+      if {abs($trial - $target) < abs($value - $target)} {
+        puts [format "%s: %s to %s, %.3f ns" $label $name [lindex $::delay_ladder $next] $trial]
+        set value $trial
+        set moved 1
+        incr steps
+        break
+      }
+      replace_cell $name [lindex $::delay_ladder $rung]
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts [format "%s: %d steps, %.3f ns against %.3f ns" $label $steps $value $target]
+  return $steps
+}
