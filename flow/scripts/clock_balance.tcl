@@ -36,6 +36,8 @@ proc top_register_mean {clock} {
 }
 
 proc pin_arrival {pin clock} {
+  # Arrivals are read from the graph as it stands, so timing is brought up to date first.
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin] vertices] 0]
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] $clock slow] * 1e9}]
 }
@@ -43,6 +45,7 @@ proc pin_arrival {pin clock} {
 # By how much the top's mean follows the latest partition register
 proc partition_lead {master clock} {
   set insertion [partition_insertion $master]
+  set mean [top_register_mean $clock]
   set latest ""
   foreach inst [get_cells -filter "ref_name == $master"] {
     set arrival [expr {[pin_arrival [get_full_name $inst]/clk $clock] + $insertion}]
@@ -50,7 +53,7 @@ proc partition_lead {master clock} {
       set latest $arrival
     }
   }
-  return [expr {[top_register_mean $clock] - $latest}]
+  return [expr {$mean - $latest}]
 }
 
 # Puts the trim pair in front of a partition's clk pin, in the strip row
@@ -65,10 +68,19 @@ proc add_partition_trim {name delay_cell drive_cell} {
   set box [[$inst findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([[$inst getBBox] yMin] - $halo - $row_height) / double($dbu)}]
-  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $drive_cell -location [list $x $y] \
-    -buffer_name clock_trim_${name}_drive
-  insert_buffer -load_pins [get_pins clock_trim_${name}_drive/A] -buffer_cell $delay_cell \
+  set drive [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $drive_cell -location [list $x $y] \
+    -buffer_name clock_trim_${name}_drive]
+  insert_buffer -load_pins [get_pins [get_full_name $drive]/A] -buffer_cell $delay_cell \
     -location [list $x $y] -buffer_name clock_trim_${name}_delay
+}
+
+# The cell of a trim pair, whose name insert_buffer has given a number
+proc trim_cell {name part} {
+  set found [get_cells -quiet clock_trim_${name}_${part}*]
+  if {[llength $found] != 1} {
+    error "[llength $found] cells for the $part of the trim pair at $name/clk"
+  }
+  return [get_full_name $found]
 }
 
 # Sizes each partition's trim pair for the lead nearest the target, trying
@@ -80,11 +92,8 @@ proc size_partition_trims {master clock target label} {
   set changed 0
   foreach inst [get_cells -filter "ref_name == $master"] {
     set name [get_full_name $inst]
-    set delay clock_trim_${name}_delay
-    set drive clock_trim_${name}_drive
-    if {![llength [get_cells -quiet $delay]] || ![llength [get_cells -quiet $drive]]} {
-      error "$label: no trim pair at $name/clk"
-    }
+    set delay [trim_cell $name delay]
+    set drive [trim_cell $name drive]
     set start [list [get_property [get_cells $delay] ref_name] [get_property [get_cells $drive] ref_name]]
     set best $start
     set best_lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
@@ -107,8 +116,14 @@ proc size_partition_trims {master clock target label} {
         incr changed
       }
     }
+    set final_lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
     puts [format "%s: %s lead %.3f ns with %s, %.3f ns with %s" $label $name $first_lead [join $start /] \
-      [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}] [join $best /]]
+      $final_lead [join $best /]]
+    # A new master must leave the parasitics as they were: the same pair must
+    # read the same lead again.
+    if {abs($final_lead - $best_lead) > 0.01} {
+      error [format "%s: %s read %.3f ns and then %.3f ns with the same pair" $label $name $best_lead $final_lead]
+    }
   }
   return $changed
 }
