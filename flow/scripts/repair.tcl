@@ -83,10 +83,8 @@ puts [format "tie cells: %d (%.0f um2) before sharing, %d (%.0f um2) after" \
 # A partition drives its outputs through a sg13g2_buf_1. In r17b the scan
 # output of u_part0 ran 670 um to the first repeater and read 1.47 ns of slew
 # at 0.233 pF, and its setup moved by 1.2 ns with 0.4 ns of clock lead. Every
-# partition output that runs to a top port (the 24 scan outputs, 0.6 to 4.6 mm)
-# gets a repeater in the strip row under its pin, unless a load lies within the
-# given reach. The other outputs end at registers of the band, and a repeater
-# at each of their 280 pins left cells that could not be legalized.
+# partition output whose nearest load is farther than the given reach gets a
+# repeater in the strip row under its pin.
 if {[info exists ::env(PARTITION_REPEATER)] && [llength $::env(PARTITION_REPEATER)]} {
   lassign $::env(PARTITION_REPEATER) master cell reach
   set reach [expr {round($reach * $dbu)}]
@@ -100,7 +98,7 @@ if {[info exists ::env(PARTITION_REPEATER)] && [llength $::env(PARTITION_REPEATE
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-          || [$net isDoNotTouch] || ![llength [$net getBTerms]]} {
+          || [$net isDoNotTouch]} {
         continue
       }
       set box [$iterm getBBox]
