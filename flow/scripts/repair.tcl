@@ -79,62 +79,6 @@ set ties_after [tie_cells]
 puts [format "tie cells: %d (%.0f um2) before sharing, %d (%.0f um2) after" \
   $tie_count_before $tie_area_before [llength $ties_after] [cell_area $ties_after]]
 
-# PARTITION OUTPUT REPEATERS
-# A partition drives its outputs through a sg13g2_buf_1. In r17b the scan
-# output of u_part0 ran 670 um to the first repeater and read 1.47 ns of slew
-# at 0.233 pF, and its setup moved by 1.2 ns with 0.4 ns of clock lead. Every
-# partition output whose nearest load is farther than the given reach gets a
-# repeater in the strip row under its pin.
-if {[info exists ::env(PARTITION_REPEATER)] && [llength $::env(PARTITION_REPEATER)]} {
-  lassign $::env(PARTITION_REPEATER) master cell reach
-  set reach [expr {round($reach * $dbu)}]
-  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set repeaters 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-          || [$net isDoNotTouch]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set nearest ""
-      foreach load [$net getITerms] {
-        if {[$load getInst] eq $inst} {
-          continue
-        }
-        set other [$load getBBox]
-        set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set other [$bterm getBBox]
-        set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-      if {$nearest eq "" || $nearest <= $reach} {
-        continue
-      }
-      set below [expr {[[$inst getBBox] yMin] - $halo - $row_height}]
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
-        -location [list [expr {$x / double($dbu)}] [expr {$below / double($dbu)}]] \
-        -buffer_name partition_repeater_$repeaters
-      incr repeaters
-    }
-  }
-  puts "partition outputs: $repeaters repeaters"
-}
-
 estimate_parasitics -placement
 
 # ELECTRICAL

@@ -102,8 +102,6 @@ export HOLD_SLACK_MARGIN  = 0.05
 export TIE_SHARE_DISTANCE = 30
 export TIE_MAX_FANOUT     = 8
 export UNBUFFERED_PORTS   = adc_*
-# Partition outputs with no load within 100 um get a sg13g2_buf_8 at the pin.
-export PARTITION_REPEATER = zsd_part sg13g2_buf_8 100
 
 # CLOCK TREE
 # Leaves of 8 at most, because the kit's fanout limit of 8 holds for clocks too.
