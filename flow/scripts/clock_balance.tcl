@@ -83,48 +83,100 @@ proc trim_cell {name part} {
   return [get_full_name $found]
 }
 
-# Sizes each partition's trim pair for the lead nearest the target, trying
-# every pair of masters, and keeps the present pair unless another comes
-# 0.01 ns nearer. Returns the number of cells given a new master.
-proc size_partition_trims {master clock target label} {
-  set insertion [partition_insertion $master]
-  set mean [top_register_mean $clock]
-  set changed 0
-  foreach inst [get_cells -filter "ref_name == $master"] {
-    set name [get_full_name $inst]
-    set delay [trim_cell $name delay]
-    set drive [trim_cell $name drive]
-    set start [list [get_property [get_cells $delay] ref_name] [get_property [get_cells $drive] ref_name]]
-    set best $start
-    set best_lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
-    set first_lead $best_lead
-    foreach delay_cell $::trim_delays {
-      foreach drive_cell $::trim_drives {
-        replace_cell $delay $delay_cell
-        replace_cell $drive $drive_cell
-        set lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
-        if {abs($lead - $target) < abs($best_lead - $target) - 0.01} {
-          set best [list $delay_cell $drive_cell]
-          set best_lead $lead
-        }
+# The pair of masters that brings one partition's lead nearest the target
+# against the given mean, and that lead. The present pair is kept unless
+# another comes 0.01 ns nearer.
+proc best_trim_pair {name clock insertion mean target} {
+  set delay [trim_cell $name delay]
+  set drive [trim_cell $name drive]
+  set best [list [get_property [get_cells $delay] ref_name] [get_property [get_cells $drive] ref_name]]
+  set best_lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
+  foreach delay_cell $::trim_delays {
+    foreach drive_cell $::trim_drives {
+      replace_cell $delay $delay_cell
+      replace_cell $drive $drive_cell
+      set lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
+      if {abs($lead - $target) < abs($best_lead - $target) - 0.01} {
+        set best [list $delay_cell $drive_cell]
+        set best_lead $lead
       }
-    }
-    replace_cell $delay [lindex $best 0]
-    replace_cell $drive [lindex $best 1]
-    foreach old $start new $best {
-      if {$old ne $new} {
-        incr changed
-      }
-    }
-    set final_lead [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
-    puts [format "%s: %s lead %.3f ns with %s, %.3f ns with %s" $label $name $first_lead [join $start /] \
-      $final_lead [join $best /]]
-    # A new master must leave the parasitics as they were: the same pair must
-    # read the same lead again.
-    if {abs($final_lead - $best_lead) > 0.01} {
-      error [format "%s: %s read %.3f ns and then %.3f ns with the same pair" $label $name $best_lead $final_lead]
     }
   }
+  replace_cell $delay [lindex $best 0]
+  replace_cell $drive [lindex $best 1]
+  return [list $best $best_lead]
+}
+
+# Sizes the lead chain at the root of the top's register tree (instances
+# named partition_lead_*, all on one rung of the delay ladder) and the trim
+# pair of each partition together, for the smallest largest distance of any
+# partition's lead from the target. The chain moves every partition's lead
+# and each pair its own. Returns the number of cells given a new master.
+proc size_partition_clocks {master clock target label} {
+  set insertion [partition_insertion $master]
+  set chain [get_cells -quiet partition_lead_*]
+  set partitions [lmap inst [get_cells -filter "ref_name == $master"] {get_full_name $inst}]
+  set start [dict create]
+  foreach cell $chain {
+    dict set start [get_full_name $cell] [get_property $cell ref_name]
+  }
+  foreach name $partitions {
+    foreach part {delay drive} {
+      set cell [trim_cell $name $part]
+      dict set start $cell [get_property [get_cells $cell] ref_name]
+    }
+  }
+  set mean [top_register_mean $clock]
+  foreach name $partitions {
+    puts [format "%s: %s lead %.3f ns" $label $name [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]]
+  }
+
+  set rungs [expr {[llength $chain] ? $::delay_ladder : [list {}]}]
+  set best_cost ""
+  foreach rung $rungs {
+    foreach cell $chain {
+      replace_cell [get_full_name $cell] $rung
+    }
+    set mean [top_register_mean $clock]
+    set pairs [dict create]
+    set cost 0.0
+    foreach name $partitions {
+      lassign [best_trim_pair $name $clock $insertion $mean $target] pair lead
+      dict set pairs $name [list $pair $lead]
+      set cost [expr {max($cost, abs($lead - $target))}]
+    }
+    puts [format "%s: chain %s, leads %s ns" $label [expr {$rung eq {} ? "none" : $rung}] \
+      [join [lmap name $partitions {format %.3f [lindex [dict get $pairs $name] 1]}] " "]]
+    if {$best_cost eq "" || $cost < $best_cost - 0.01} {
+      set best_cost $cost
+      set best_rung $rung
+      set best_pairs $pairs
+    }
+  }
+
+  foreach cell $chain {
+    replace_cell [get_full_name $cell] $best_rung
+  }
+  set mean [top_register_mean $clock]
+  foreach name $partitions {
+    lassign [dict get $best_pairs $name] pair lead
+    replace_cell [trim_cell $name delay] [lindex $pair 0]
+    replace_cell [trim_cell $name drive] [lindex $pair 1]
+    set final [expr {$mean - [pin_arrival $name/clk $clock] - $insertion}]
+    puts [format "%s: %s lead %.3f ns with %s" $label $name $final [join $pair /]]
+    # A new master must leave the parasitics as they were: the same cells
+    # must read the same lead again.
+    if {abs($final - $lead) > 0.01} {
+      error [format "%s: %s read %.3f ns and then %.3f ns with the same cells" $label $name $lead $final]
+    }
+  }
+  set changed 0
+  dict for {cell master} $start {
+    if {[get_property [get_cells $cell] ref_name] ne $master} {
+      incr changed
+    }
+  }
+  puts [format "%s: %d cells changed, largest distance from %.3f ns %.3f ns" $label $changed $target $best_cost]
   return $changed
 }
 

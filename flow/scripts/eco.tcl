@@ -201,7 +201,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$round <= $::env(ECO_TRIM_ROUNDS)} {
     if {[llength $::env(PARTITION_TRIM)] && [llength $::env(PARTITION_LEAD)]} {
       lassign $::env(PARTITION_LEAD) master clock target
-      incr trimmed [size_partition_trims $master $clock $target "eco round $round: partition trim"]
+      incr trimmed [size_partition_clocks $master $clock $target "eco round $round: partition clocks"]
     }
     if {[llength $::env(SHIFT_BALANCE)]} {
       lassign $::env(SHIFT_BALANCE) mux_name short long
