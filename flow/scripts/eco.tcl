@@ -255,6 +255,35 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "eco round $round: $skewed capture clocks delayed by $::env(ECO_SKEW_BUFFER)"
   }
 
+  # PARTITION OUTPUTS
+  # A partition drives each output through a sg13g2_buf_1, and the first
+  # repeater of a long net can stand hundreds of microns away. In r17-type
+  # runs u_part0's scan_out[1] drove 0.234 pF to a repeater 670 um off, with
+  # 1.47 ns of slew, and missed setup at its port by up to 0.5 ns. An output
+  # that misses setup with a slew over the given limit gets a buffer in the
+  # strip row under its pin.
+  if {[info exists ::env(ECO_PARTITION_OUTPUT)] && [llength $::env(ECO_PARTITION_OUTPUT)]} {
+    lassign $::env(ECO_PARTITION_OUTPUT) master cell slew_limit
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set buffered 0
+    foreach inst [get_cells -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] <= $slew_limit} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([[[$iterm getInst] getBBox] yMin] - $halo - $row_height) / double($dbu)}]
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell -location [list $x $y] \
+          -buffer_name partition_output_${round}_$buffered
+        puts "eco round $round: [get_full_name $pin] given a $cell"
+        incr buffered
+      }
+    }
+  }
+
   # CLOCK PIN SLEW
   # A register far from its leaf buffer gets a buffer of its own at its
   # clock pin where the slew there is over ECO_CLOCK_SLEW at slow. The

@@ -167,6 +167,9 @@ export ECO_SKEW_ROOM    = 0.15
 export ECO_SKEW_ROUNDS  = 2
 export ECO_CLOCK_SLEW   = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
+# Partition outputs that miss setup with over 0.5 ns of slew at slow get a
+# sg13g2_buf_8 at the pin.
+export ECO_PARTITION_OUTPUT = zsd_part sg13g2_buf_8 0.5
 export ECO_RESET_PORTS  = core_rst_n fab_rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 
