@@ -979,8 +979,9 @@ Clock arrival across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's core tree feeds each partition's ``clk`` early, so that the partition's
-registers lead the mean arrival at the top's registers by about 0.6 ns at slow.
-The ADC beats, which have no top register, get their hold margin from that lead.
+registers lead the mean arrival at the top's registers by 0.5 ns at slow, within
+0.1 ns. The ADC beats, which have no top register, get their hold margin from
+that lead.
 The registers at both ends of every partition-port path, and the packer's read
 registers, must arrive within the limits below at every corner. The flat-timing
 run measures them, together with the insertion delay of each register group and
@@ -994,7 +995,7 @@ the worst clock-pin slew.
      - Arrival window
    * - ``func``, ``bist``
      - both ends of the partition-port paths and the packer's read registers, both levels
-     - 1.0 ns (the 0.6 ns lead and 0.4 ns of spread)
+     - 1.0 ns (the 0.5 ns lead and 0.5 ns of spread)
    * - ``shift``
      - every scan register of both levels, core and fabric trees
      - 1.2 ns (the setup uncertainty of ``scan_clk``)

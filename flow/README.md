@@ -80,10 +80,25 @@ setup and hold are repaired with both corners loaded (hold margin 0.05 ns).
 At the top the beats run from the top edge straight into the partitions, with
 no row for a hold buffer, and their budget counts from the mean clock arrival
 at the top's registers. With the partitions' registers level with that mean,
-the beats missed hold by 0.42 ns at the slow corner. Delay cells are therefore
-placed at the root of the top's register tree until the partitions' registers
-lead the top's mean by 0.6 ns (`PARTITION_LEAD`). Four cells took the lead from
--0.23 to +0.69 ns.
+the beats missed hold by 0.42 ns at the slow corner. Each partition's `clk` is
+therefore driven by a trim pair of its own, a delay cell and a driver in the
+strip row under the pin (`PARTITION_TRIM`), and delay cells are placed at the
+root of the top's register tree until the partitions' registers lead the top's
+mean by 0.5 ns (`PARTITION_LEAD`).
+
+These figures are estimates. In r16b the extraction put the partition pins 0.6
+to 0.8 ns earlier at slow than the tree stage had, so the lead and the flat
+clock windows came out too large. The ECO stage therefore sizes the lead chain
+and the trim pairs again on the extracted wires in its first two rounds
+(`ECO_TRIM_ROUNDS`): it tries every rung of the delay ladder for the chain and
+every pair of masters for each partition, and keeps the set in which the
+partition farthest from 0.5 ns comes nearest to it. Only masters change, so every net
+keeps its extraction and each reading is exact. A pair that reads a different
+lead the second time stops the stage. In the shift balance below, the chain at
+`u_fab_clk_mux` is stepped along the same ladder until the fabric tree's mean
+on `scan_clk` lies within 0.05 ns of the core tree's, as near as a step allows.
+The platform's clock wire estimate is replaced by the resistance and
+capacitance per micron of r16b's extracted clock nets (`CLOCK_WIRE_RC`).
 
 Setup repair can string a long series of `rebuffer` cells on one path and then
 give up on it. After the top's tree it put 22 of them on `trig_valid`, which
@@ -175,7 +190,10 @@ recovery. In the top (`ECO_UPSIZE`), each slew or load miss that
 family of cells, outside `DONT_USE_CELLS`, and a driver whose family has no
 larger size (an `sg13g2_o21ai_1` in r15a) gets an `sg13g2_buf_4` at its output; the list of such misses goes to
 `reports/eco_round_N_repaired.rpt`, and a line of it that the script cannot
-read stops the stage.
+read stops the stage. A partition output that misses setup with over 0.5 ns of
+slew at slow gets a `sg13g2_buf_8` in the strip row under its pin
+(`ECO_PARTITION_OUTPUT`), because a partition drives its outputs through a
+`sg13g2_buf_1` and the first repeater of a long net can stand far off.
 
 After the last round, the antennas that its routing left are repaired in up
 to `ANTENNA_ROUNDS` more rounds of diodes: a round that finds no timing or
