@@ -17,6 +17,13 @@ extract $::env(IN_DB)
 set ::env(EARLY_SPEF) $::env(BUILD_DIR)/eco
 source $::env(SCRIPTS)/open.tcl
 source $::env(SCRIPTS)/setup_repair.tcl
+source $::env(SCRIPTS)/clock_balance.tcl
+foreach {name default} {ECO_TRIM_ROUNDS 0 ECO_TRIM_TOLERANCE 0.05 PARTITION_TRIM {} PARTITION_LEAD {}
+    SHIFT_BALANCE {}} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $default
+  }
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 set report_dir $::env(BUILD_DIR)/reports
@@ -182,10 +189,29 @@ proc upsize_drivers {round} {
 define_process_corner -ext_model_index 0 X
 set database $::env(IN_DB)
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {[read_extraction $database "eco round $round"] == 0} {
+  set misses [read_extraction $database "eco round $round"]
+  set before [cell_state]
+
+  # CLOCK TRIMS
+  # The tree stage sets the partitions' lead and the shift trees on estimated
+  # wires, which r16b's extraction moved by 0.5 to 0.8 ns. The first
+  # ECO_TRIM_ROUNDS rounds size the trim pairs at the partitions' clk pins and
+  # the cells of the shift chain on the extracted wires.
+  set trimmed 0
+  if {$round <= $::env(ECO_TRIM_ROUNDS)} {
+    if {[llength $::env(PARTITION_TRIM)] && [llength $::env(PARTITION_LEAD)]} {
+      lassign $::env(PARTITION_LEAD) master clock target
+      incr trimmed [size_partition_clocks $master $clock $target "eco round $round: partition clocks"]
+    }
+    if {[llength $::env(SHIFT_BALANCE)]} {
+      lassign $::env(SHIFT_BALANCE) mux_name short long
+      incr trimmed [trim_chain "eco round $round: $short lag in shift" shift_balance_ [list fabric_lag $short $long] \
+        0.0 $::env(ECO_TRIM_TOLERANCE)]
+    }
+  }
+  if {$misses == 0 && $trimmed == 0} {
     break
   }
-  set before [cell_state]
 
   # REPAIR
   # Slew and load are repaired on the extracted wires, then hold, then setup
@@ -227,6 +253,35 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   if {$skewed} {
     puts "eco round $round: $skewed capture clocks delayed by $::env(ECO_SKEW_BUFFER)"
+  }
+
+  # PARTITION OUTPUTS
+  # A partition drives each output through a sg13g2_buf_1, and the first
+  # repeater of a long net can stand hundreds of microns away. In r17-type
+  # runs u_part0's scan_out[1] drove 0.234 pF to a repeater 670 um off, with
+  # 1.47 ns of slew, and missed setup at its port by up to 0.5 ns. An output
+  # that misses setup with a slew over the given limit gets a buffer in the
+  # strip row under its pin.
+  if {[info exists ::env(ECO_PARTITION_OUTPUT)] && [llength $::env(ECO_PARTITION_OUTPUT)]} {
+    lassign $::env(ECO_PARTITION_OUTPUT) master cell slew_limit
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set buffered 0
+    foreach inst [get_cells -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] <= $slew_limit} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([[[$iterm getInst] getBBox] yMin] - $halo - $row_height) / double($dbu)}]
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell -location [list $x $y] \
+          -buffer_name partition_output_${round}_$buffered
+        puts "eco round $round: [get_full_name $pin] given a $cell"
+        incr buffered
+      }
+    }
   }
 
   # CLOCK PIN SLEW

@@ -47,6 +47,10 @@ export CORE_MARGIN   = 4.8
 export PART_LEFT     = 10.08
 export PART_CHANNEL  = 20.08
 export STRIP_ROWS    = 8
+# Left of u_part2 the strip holds no band register, and 3 rows carry its
+# repeaters and tree (r16b: 7,800 um2 of cells there, 10% of 8 rows).
+export STRIP_NARROW_ROWS = 3
+export STRIP_STEP_PART   = 2
 export COLUMN_ROWS   = 228
 export BAND_REGISTERS = u_rd_return u_cfg_band u_ptr_band
 export BAND_SPREAD    = 1.5
@@ -108,7 +112,17 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export SHIFT_BALANCE        = u_test_ctrl.u_fab_clk_mux.u_cell fab_clk core_clk
 export CTS_BUF_DISTANCE     = 150
-export PARTITION_LEAD       = zsd_part core_clk 0.6
+# Each partition's clk pin is driven by a trim pair (delay cell, driver) that
+# the ECO stage sizes on the extracted wires, for a lead of 0.5 ns at slow
+# over the mean at the top's registers. In r16b the beats kept 0.27 ns of hold
+# at fast with a lead of 0.52 ns at slow, and the port window is the lead and
+# about 0.45 ns of spread.
+export PARTITION_TRIM       = zsd_part sg13g2_dlygate4sd1_1 sg13g2_buf_8
+export PARTITION_LEAD       = zsd_part core_clk 0.5
+# Resistance (kohm/um) and capacitance (pF/um, typical) of the clock nets
+# extracted in r16b: 59.9 kohm and 9.5 pF over 89.9 mm. The platform's
+# estimate put 0.76 ns more on the core tree at slow than the extraction.
+export CLOCK_WIRE_RC        = 0.666E-03 0.106E-03
 
 # ROUTING
 # TopMetal1 is taken down by half, because the router could not keep its
@@ -119,7 +133,11 @@ export ROUTING_ADJUSTMENTS   = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 To
 export ROUTE_SETUP_MARGIN    = 0.2
 export ROUTE_SLEW_MARGIN     = 20
 export ANTENNA_CELL          = sg13g2_antennanp
-export ANTENNA_ROUNDS        = 2
+# Up to four rounds of diodes at each step: in r17a the ECO's last rounds went
+# 1 -> 3 -> 1 violations (each round's rerouting makes new ones) and stopped
+# at two with part_cfg_rdata[65] at ratio 377.5 against 200. A round runs
+# only while a violation is left.
+export ANTENNA_ROUNDS        = 4
 export ANTENNA_GUARD_MASTERS = zsd_part
 
 # ECO
@@ -132,7 +150,11 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # misses; the second changed 22 cells and 47 nets and ended at setup +0.198 ns
 # and hold +0.039 ns at fast, with no antenna miss. Each round's detailed
 # routing runs over the whole die, about 45 minutes at 8 threads.
-export ECO_ROUNDS       = 2
+export ECO_ROUNDS       = 3
+# The trim pairs and the shift chain are sized in the first two rounds, and
+# the third reads their rerouted nets.
+export ECO_TRIM_ROUNDS    = 2
+export ECO_TRIM_TOLERANCE = 0.05
 # A load miss of 321 fF against 300 fF came back after the last round's
 # rerouting with 10%. Misses that repair_design leaves take their driver one
 # size up (ECO_UPSIZE).
@@ -145,6 +167,9 @@ export ECO_SKEW_ROOM    = 0.15
 export ECO_SKEW_ROUNDS  = 2
 export ECO_CLOCK_SLEW   = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
+# Partition outputs that miss setup with over 0.5 ns of slew at slow get a
+# sg13g2_buf_8 at the pin.
+export ECO_PARTITION_OUTPUT = zsd_part sg13g2_buf_8 0.5
 export ECO_RESET_PORTS  = core_rst_n fab_rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 
