@@ -279,3 +279,33 @@ and detailed routing.
      - 0
      - 215,590
      - `r17_strip_clock_balance.rst <r17_strip_clock_balance.rst>`_
+   * - r19
+     - both
+     - ``make signoff`` in a fresh clone with the stepped strip: partition SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass, ``antenna`` among them), flat windows failed
+     - +0.218
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 215,630
+     - `r19_strip_clock_trims.rst <r19_strip_clock_trims.rst>`_
+   * - r20a
+     - ``zsd_top``
+     - clock trims: final database and flat timing (both windows met, setup missed at ``scan_out[1]``)
+     - -0.158
+     - -0.158
+     - +0.049
+     - 0
+     - 
+     - 215,618
+     - `r19_strip_clock_trims.rst <r19_strip_clock_trims.rst>`_
+   * - r20b
+     - ``zsd_top``
+     - clock trims and output buffers: GDS, three ECO rounds, sign-off, flat timing (both windows met)
+     - +0.272
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 215,919
+     - `r19_strip_clock_trims.rst <r19_strip_clock_trims.rst>`_

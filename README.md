@@ -16,47 +16,49 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Figures below come from runs r16 and r16b ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)).
-r16 is `make signoff` in a fresh clone of commit 1e52557, in one piece. r16b is
-`make signoff` again in the same clone at c26ad79, which reran the top's ECO
-stage and everything after it from r16's routed database; its top layout is the
-one adopted. The flow files are unchanged since c26ad79.
+The partition's figures come from r15 and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)),
+the top's from r19 and r20b ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks, in r15, r16 and r16b. The top passes 28 checks, DRC, LVS,
-antennas, `slack` in every mode with `shift` included, gate-level simulation of
-both netlists, equivalence, the RTL match, crossings, clocks and IR among them;
-`electrical` is open only on its `tool:` row (below). The whole r16b run failed
-only on `record`, whose figures in that commit were r14b's, and they were
-renewed with `--record`; a whole `signoff run signoff/zsd_top.toml` on the same
-layout at 2e86d1a then ended in SIGNOFF OPEN with 29 checks passed and
-`electrical` open on that row alone. Later runs (r17a, r17b, r18 in
-[runs/r17_strip_clock_balance.rst](runs/r17_strip_clock_balance.rst)) tried a
-stepped band strip and a clock balance on the extracted wires; both were taken
-out again (below), so main's flow files are again those of c26ad79. r18, a
-fresh clone, built and signed off the partition once more (SIGNOFF PASS, 28
-checks, a netlist identical to r16's). The RTL is frozen at
-commit 1c2f443; one change after it (bf0531d, simulation checks only) names its
-reason, r13's gate-level stop. The run records are in [runs/](runs/index.rst),
-and the figures name the record they come from.
+PASS with 28 checks, in r15, r16, r18 and r19 (fresh clones from r16 on, each
+with the same netlist).
+
+The top now has a stepped band strip and clock trims, and its adopted layout is
+r20b's. r19 is `make signoff` in one piece in a fresh clone of dda8321 (the
+stepped strip): the partition signed off and the top placed at 49.1%, with
+SIGNOFF OPEN and 29 checks passed, but the flat clock windows failed. r20b adds
+the clock trims of f794c8a. Its top was built from synthesis with that commit's
+flow on r18's partition, in a copy of r18's checkout, and its tree and ECO stages
+were run again as the scripts changed, so it is not a one-piece run. On r20b
+`signoff run signoff/zsd_top.toml` ends in SIGNOFF OPEN with 28 checks passed,
+DRC, LVS, antennas, `slack` in every mode, gate-level simulation of both
+netlists, equivalence, mutants, crossings, clocks and IR among them. `record` was
+not applicable because the run wrote the figures, and `electrical` is open only
+on its `tool:` row (below). Flat timing passes in every mode and corner, with
+both clock windows inside their limits for the first time, and every other own
+check passes. The hand-off views were not built from r20b. r21, `make signoff`
+in a fresh clone of f794c8a, had not finished when these figures were written.
+The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
+checks only) names its reason, r13's gate-level stop. The run records are in
+[runs/](runs/index.rst), and the figures name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.065 ns | r15, r16b |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.050 ns, `shift` included | r15, r16b |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.260 ns | r15, r20b |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.048 ns, `shift` included | r15, r20b |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r16b |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r20b |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
 | Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r15 |
-| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 45.4% at placement, outside 50% +/- 3 points | r03, r15 |
+| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 49.1% at placement | r03, r19, r20b |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16b |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r16b |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r16b |
-| DRC, LVS | clean | clean at both levels | r16b |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r16b |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r16b |
-| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.065 ns and hold +0.037 ns in every mode; port window 1.272 ns, shift window 1.866 ns at slow | `make flat-timing`, r16b |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN, 29 checks pass, `electrical` open on its `tool:` row only | r15, r16b |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r20b |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r20b |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r19, r20b |
+| DRC, LVS | clean | clean at both levels | r19, r20b |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r20b |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r20b |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.173 ns and hold +0.037 ns in every mode; port window 0.958 ns, shift window 0.991 ns at slow | `make flat-timing`, r20b |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN, 28 checks pass, `electrical` open on its `tool:` row only | r19, r20b |
 
 Closed:
 
@@ -90,6 +92,21 @@ Closed:
   register tree is slowed (1.328 ns off on r16b's files at `func`, slow).
 - The partition's synthesized count (19,926 against r11's 20,055) follows from
   bf0531d, which took the simulation checks out of synthesis; see r14's record.
+- Top utilization: a band strip of three rows left of `u_part2`, where it held
+  only repeaters and the tree, and eight right of it places the top at 49.1%
+  (target 50% +/- 3 points). r19 built it in one piece from a fresh clone, with
+  up to four rounds of antenna diodes at each step, and sign-off's `antenna`,
+  DRC and LVS passed there and in r20b.
+- Flat clock windows: each partition's `clk` has a trim pair, and the ECO stage
+  sizes the pairs and the lead chain for a 0.5 ns lead, and the shift chain, on
+  the extracted wires, changing masters only so that each reading is exact. In
+  r20b the port window is 0.958 ns (limit 1.0 ns) and the shift window 0.991 ns
+  (limit 1.2 ns) at slow, and flat setup and hold are met in every mode. The
+  tree's estimates had missed the extraction by 0.5 to 0.8 ns (r16b: 1.272 and
+  1.866 ns), and two earlier corrections with new cells in the ECO stage (r17b,
+  r18) landed up to 0.26 ns off. A partition output that misses setup with over
+  0.5 ns of slew gets a buffer at its pin in the ECO stage (six scan outputs in
+  r20b; `u_part0/scan_out[1]` had missed by 0.158 ns in r20a).
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
@@ -98,32 +115,16 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   `tool:` reason, tried again with signoff 1.6d on r16b); `make port-buffers`
   stands in for it. Because the pending row covers the whole check, another
   electrical miss would also show as OPEN, so each run's electrical items are
-  read in its record (r15a had two slew misses there; r15b and r16b none).
-- Top utilization at placement is 45.4%, outside the planned 50% +/- 3 points,
-  since the placer's buffers are no longer kept. Six or seven strip rows along
-  the whole band left cells of the tree and of the repair that could not be
-  legalized (r15). A strip of three rows left of `u_part2`, where it held only
-  repeaters and the tree, and eight right of it (bee6b72) placed at 49.1% and
-  passed the top's sign-off checks but `antenna` (one net, `part_cfg_rdata[65]`,
-  ratio 377.5 against 200, which the ECO stage's last antenna rounds took from
-  1 to 3 to 1) and the `electrical` `tool:` row (r17a, built in a copy of r16's
-  checkout, not a fresh clone). In r18, a fresh clone that carried the strip
-  with the clock balance below, DRC, LVS and `antenna` passed. The strip was
-  taken out again (1f45b93) to keep the adopted layout clean on antennas; a run
-  of the strip alone from a fresh clone has not been made.
-- Flat timing fails on the two clock windows only (r16b: port 1.272 ns against
-  1.0 ns, shift 1.866 ns against 1.2 ns at slow). The tree balances the
-  partitions' lead (0.6 ns, which the ADC beats need for hold) and the shift
-  trees on estimates that r16b's extraction missed by 0.5 to 0.8 ns: the
-  partitions led by 0.52 to 0.85 ns, and in shift the fabric tree lagged the
-  core tree by 0.81 ns. Balancing them again on the extracted wires in the ECO
-  stage brought both windows inside their limits (r17b: port 0.774 ns, shift
-  0.786 ns), but the smaller lead cost `u_part0`'s `scan_out[1]` its setup and
-  the beats their hold margin, and in r18 (a fresh clone, lead 0.5 ns, three ECO
-  rounds) the top failed sign-off's `slack` on both (-0.512 ns; -0.071 ns in
-  `shift` at fast); that change was taken out again (60a79e5). A next attempt
-  needs the ECO to raise the lead as well as lower it and `u_part0`'s `scan_out`
-  pins buffered at the pin.
+  read in its record (r15a had two slew misses there, r19 one capacitance miss;
+  r15b, r16b and r20b none).
+- r20b's top is not a one-piece run (see Status); r21, `make signoff` in a fresh
+  clone of f794c8a, was still running when these figures were written.
+- The flow's final report counts antenna diodes as fanout, and r20b's reads
+  one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8 diodes on
+  one net). Sign-off counts diodes as capacitance and not as fanout, and passes
+  that net. r19 had one capacitance miss under the `electrical` row
+  (`u_ptr_band0.q[3]`, 302.8 fF against 300 fF, after the last ECO round's
+  rerouting); r20b none.
 
 ## Building
 

@@ -126,7 +126,9 @@ floorplan. Once the global routes exist, design and timing are repaired once
 more against their parasitics, because the placement estimate reads long nets
 too short. Antennas are repaired next (`repair_antennas -iterations 5
 -ratio_margin 30`). Detailed routing runs on 8 threads and is followed by up to
-two more rounds of diodes if `check_antennas` still finds a violation.
+`ANTENNA_ROUNDS` more rounds of diodes while `check_antennas` still finds a
+violation (two in the partition, four at the top, where r17a's last rounds went
+from one net to three and back to one and stopped at two).
 
 The repair at global route aims 0.2 ns past the setup target and 20% inside
 the slew and load limits (`ROUTE_SETUP_MARGIN`, `ROUTE_SLEW_MARGIN`). With
@@ -255,7 +257,7 @@ The outline follows from the partition and the notch:
 | Die | 5,690.2 x 1,138.04 um |
 | Notch | 1,138.0 x 227.6 um |
 | Partitions | 4 x 1,286 x 893 um, channels 20.08 um |
-| Band strip | 8 rows (30.2 um) over 4,086 um |
+| Band strip | over 4,086 um: 8 rows (30.2 um) right of `u_part2`'s halo, 3 rows (11.3 um) left of it |
 | Right column | 461 um of rows, 228 rows high (862 um) |
 | `u_out_buf`, `u_trig_queue` | at 500 um and 731 um above the core edge, both R0 |
 
@@ -264,11 +266,15 @@ placement blockage and routing obstructions on every layer, and no pins. The ban
 below the strip is a routing channel under a hard placement blockage, and so is
 the column above its rows. The die stays a rectangle in DEF.
 
-The floorplan check counts a region of 342,800 um2 and 48.3% utilization after
-detailed placement. The strip gives 92,700 um2, and the column below
-`u_out_buf` about 226,000 um2. The rest is the three rows between the SRAMs. The
-column height (`COLUMN_ROWS`) ends at the queue's halo, and `BUFFER_Y` sets how
-much of it lies under `u_out_buf`.
+The band registers all stand right of `u_part2`. Left of its halo the strip
+held only repeaters and the tree, about 7,800 um2 in r16b (10% of eight rows),
+so there it is `STRIP_NARROW_ROWS` (3) rows high, and the band channel's
+blockage reaches up to those rows. The floorplan check counts a region of
+345,900 um2 and 49.1% utilization after detailed placement (r17a, r19); with
+eight rows along the whole strip it was 373,800 um2 and 45.4% (r15). Six or
+seven rows along the whole strip left cells of the tree and of the repair that
+could not be legalized (r15). The column height (`COLUMN_ROWS`) ends at the
+queue's halo, and `BUFFER_Y` sets how much of it lies under `u_out_buf`.
 
 ### Placement
 
