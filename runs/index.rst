@@ -309,3 +309,13 @@ and detailed routing.
      - 0
      - 215,919
      - `r19_strip_clock_trims.rst <r19_strip_clock_trims.rst>`_
+   * - r21
+     - both
+     - ``make signoff`` in a fresh clone with the strip and clock trims: partition SIGNOFF PASS; top 28 checks pass, ``record`` failed on the old figures and passed on a second run; all own checks pass
+     - +0.260
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 215,919
+     - `r19_strip_clock_trims.rst <r19_strip_clock_trims.rst>`_

@@ -15,8 +15,7 @@ at slow).
   the ECO stage were run again as the scripts changed, as listed below, so
   r20a and r20b share everything up to the routed database.
 - r21: ``make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=3`` in a fresh clone of
-  the merged flow (f794c8a), started during r20 and not finished when this
-  record was written.
+  the merged flow (f794c8a), in one piece, 177 minutes.
 
 r19: the stepped strip alone
 ----------------------------
@@ -132,6 +131,24 @@ floorplan check (49.1%), port buffers, the scan shift on the top's final
 netlist, the four-state simulation, the TopMetal2 spacing and the fault cases
 of all of these and of flat timing. The hand-off views were not built.
 
-r20b is the adopted top layout until r21, a fresh-clone run of the same flow,
-has ended. Its antenna, DRC and LVS results rest on the strip and ECO of this
-run and were not repeated in one piece here.
+r21
+---
+
+r21 built both levels from the sources in one piece and gave r20b's figures
+again: the same top netlist (identical file), the same ECO log lines, setup
++0.260 ns and hold +0.048 ns in sign-off, port window 0.958 ns and shift window
+0.991 ns. The partition signed off (SIGNOFF PASS, 28 checks), ``own-checks``
+reported ``all 17 passed``, and the hand-off views were built. The top's sign-off
+passed 28 checks, with ``electrical`` open on its ``tool:`` row alone, and ended
+in SIGNOFF FAIL on ``record``:
+
+::
+
+   fail setup_slack_ns: 0.25966, recorded as 0.065277 (within 0.167)
+   fail wire_length_um: 2.4319e+06, recorded as 2.3257e+06 (within 4.65e+04)
+
+f794c8a still held r16b's figures, which r20b's record replaced in 2af5318.
+With that file, ``signoff run signoff/zsd_top.toml --only
+size,placement,routing,power,slack,bench,exceptions,sdc,constrained,record`` on
+r21's layout passed all ten, ``record`` among them (15 of 15 items). r21's
+layout is the adopted one.

@@ -17,48 +17,47 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The partition's figures come from r15 and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)),
-the top's from r19 and r20b ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
+the top's from r19, r20b and r21 ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks, in r15, r16, r18 and r19 (fresh clones from r16 on, each
-with the same netlist).
+PASS with 28 checks, in r15, r16, r18, r19 and r21 (fresh clones from r16 on,
+each with the same netlist).
 
-The top now has a stepped band strip and clock trims, and its adopted layout is
-r20b's. r19 is `make signoff` in one piece in a fresh clone of dda8321 (the
-stepped strip): the partition signed off and the top placed at 49.1%, with
-SIGNOFF OPEN and 29 checks passed, but the flat clock windows failed. r20b adds
-the clock trims of f794c8a. Its top was built from synthesis with that commit's
-flow on r18's partition, in a copy of r18's checkout, and its tree and ECO stages
-were run again as the scripts changed, so it is not a one-piece run. On r20b
-`signoff run signoff/zsd_top.toml` ends in SIGNOFF OPEN with 28 checks passed,
-DRC, LVS, antennas, `slack` in every mode, gate-level simulation of both
-netlists, equivalence, mutants, crossings, clocks and IR among them. `record` was
-not applicable because the run wrote the figures, and `electrical` is open only
-on its `tool:` row (below). Flat timing passes in every mode and corner, with
-both clock windows inside their limits for the first time, and every other own
-check passes. The hand-off views were not built from r20b. r21, `make signoff`
-in a fresh clone of f794c8a, had not finished when these figures were written.
+The top now has a stepped band strip and clock trims. Its adopted layout is
+r21's: `make signoff` in one piece in a fresh clone of f794c8a (177 minutes),
+whose top netlist is identical to that of the trial r20b. In r21 the partition
+signed off again, every own check passed (`own-checks: all 17 passed`, flat
+timing with both clock windows inside their limits among them), and the
+hand-off views were built. The top's `signoff run` passed 28 checks, DRC, LVS,
+antennas, `slack` in every mode, gate-level simulation of both netlists,
+equivalence, mutants, crossings, clocks and IR among them, with `electrical`
+open only on its `tool:` row (below). It ended in SIGNOFF FAIL on `record` alone,
+because that commit's figures were still r16b's; run again on r21's layout
+against the figures of 2af5318 (`--only` size, placement, routing, power,
+slack, bench, exceptions, sdc, constrained and record), `record` passed. r19,
+`make signoff` in a fresh clone of dda8321 (the strip alone), placed the top at
+49.1% and failed only the flat windows.
 The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
 checks only) names its reason, r13's gate-level stop. The run records are in
 [runs/](runs/index.rst), and the figures name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.260 ns | r15, r20b |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.048 ns, `shift` included | r15, r20b |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.260 ns | r15, r20b, r21 |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.048 ns, `shift` included | r15, r20b, r21 |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r20b |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r20b, r21 |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
 | Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r15 |
-| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 49.1% at placement | r03, r19, r20b |
+| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 49.1% at placement | r03, r19, r20b, r21 |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r20b |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r20b |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r19, r20b |
-| DRC, LVS | clean | clean at both levels | r19, r20b |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r20b |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r20b |
-| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.173 ns and hold +0.037 ns in every mode; port window 0.958 ns, shift window 0.991 ns at slow | `make flat-timing`, r20b |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN, 28 checks pass, `electrical` open on its `tool:` row only | r19, r20b |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r20b, r21 |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r20b, r21 |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r19, r20b, r21 |
+| DRC, LVS | clean | clean at both levels | r19, r20b, r21 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r20b, r21 |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r20b, r21 |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.173 ns and hold +0.037 ns in every mode; port window 0.958 ns, shift window 0.991 ns at slow | `make flat-timing`, r20b, r21 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top: 28 checks pass, `electrical` open on its `tool:` row only, `record` passes against the committed figures on a second run (r21's whole run failed `record` on r16b's figures) | r19, r20b, r21 |
 
 Closed:
 
@@ -100,7 +99,7 @@ Closed:
 - Flat clock windows: each partition's `clk` has a trim pair, and the ECO stage
   sizes the pairs and the lead chain for a 0.5 ns lead, and the shift chain, on
   the extracted wires, changing masters only so that each reading is exact. In
-  r20b the port window is 0.958 ns (limit 1.0 ns) and the shift window 0.991 ns
+  r20b and r21 the port window is 0.958 ns (limit 1.0 ns) and the shift window 0.991 ns
   (limit 1.2 ns) at slow, and flat setup and hold are met in every mode. The
   tree's estimates had missed the extraction by 0.5 to 0.8 ns (r16b: 1.272 and
   1.866 ns), and two earlier corrections with new cells in the ECO stage (r17b,
@@ -116,12 +115,10 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   stands in for it. Because the pending row covers the whole check, another
   electrical miss would also show as OPEN, so each run's electrical items are
   read in its record (r15a had two slew misses there, r19 one capacitance miss;
-  r15b, r16b and r20b none).
-- r20b's top is not a one-piece run (see Status); r21, `make signoff` in a fresh
-  clone of f794c8a, was still running when these figures were written.
+  r15b, r16b, r20b and r21 none).
 - The flow's final report counts antenna diodes as fanout, and r20b's reads
   one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8 diodes on
-  one net). Sign-off counts diodes as capacitance and not as fanout, and passes
+  one net, the same in r21). Sign-off counts diodes as capacitance and not as fanout, and passes
   that net. r19 had one capacitance miss under the `electrical` row
   (`u_ptr_band0.q[3]`, 302.8 fF against 300 fF, after the last ECO round's
   rerouting); r20b none.
