@@ -38,7 +38,8 @@ synth-top: abstract-part
 place-top: abstract-part
 	$(LEVEL_MAKE) LEVEL=zsd_top place
 
-route-top: abstract-part
+# Its antenna ECO reads the partition's routed database and GDS.
+route-top: abstract-part gds-part
 	$(LEVEL_MAKE) LEVEL=zsd_top route
 
 gds-top: route-top gds-part
@@ -236,6 +237,51 @@ tm2-spacing-faults:
 	grep -q '^TM2 FAIL: 1 TM2.bR violations' $(FLAT)/tm2_faults/run.log
 	@echo "tm2-spacing-faults: failed as expected"
 
+# STRICT ANTENNAS
+# The strict antenna deck (scripts/strict_antenna_deck.sh, a run-time copy of
+# the kit's deck) on both levels' final GDS, one klayout a level side by side
+# (about 12 minutes for the partition and 16 for the top). A gate above 1.1
+# times the limit fails; those between the limit and that are listed.
+STRICT_ANTENNA = $(CHECKS)/strict_antenna
+STRICT_LEVELS = zsd_part zsd_top
+
+.PHONY: strict-antenna strict-antenna-faults
+
+strict-antenna:
+	rm -rf $(STRICT_ANTENNA) && mkdir -p $(STRICT_ANTENNA)
+	scripts/strict_antenna_deck.sh $(STRICT_ANTENNA)/strict.drc
+	for level in $(STRICT_LEVELS); do \
+	  test -f build/$$level/final.gds || { echo "strict-antenna: no build/$$level/final.gds"; exit 1; }; \
+	  ( klayout -b -r $(STRICT_ANTENNA)/strict.drc -rd input=$(abspath build)/$$level/final.gds -rd topcell=$$level \
+	      -rd report=$(abspath $(STRICT_ANTENNA))/$$level.lyrdb -rd threads=1 > $(STRICT_ANTENNA)/$$level.deck.log 2>&1; \
+	    echo $$? > $(STRICT_ANTENNA)/$$level.deck.status ) & \
+	done; wait
+	@failed=""; \
+	for level in $(STRICT_LEVELS); do \
+	  if [ "$$(cat $(STRICT_ANTENNA)/$$level.deck.status)" != 0 ]; then \
+	    tail -n 5 $(STRICT_ANTENNA)/$$level.deck.log; failed="$$failed $$level"; continue; fi; \
+	  echo "== $$level"; \
+	  python3 scripts/strict_antenna.py $(STRICT_ANTENNA)/$$level.lyrdb --top $$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "strict-antenna: failed:$$failed"; exit 1; fi
+
+# Two inverters joined by a 400 um Metal2 wire that reaches the driver only
+# over Metal3 must fail (ratio about 330 against 200).
+strict-antenna-faults:
+	rm -rf $(STRICT_ANTENNA)_faults && mkdir -p $(STRICT_ANTENNA)_faults
+	scripts/strict_antenna_deck.sh $(STRICT_ANTENNA)_faults/strict.drc
+	python3 tests/cases/antenna_long_wire.py $(STRICT_ANTENNA)_faults/long_wire.gds
+	klayout -b -r $(STRICT_ANTENNA)_faults/strict.drc -rd input=$(abspath $(STRICT_ANTENNA))_faults/long_wire.gds \
+	  -rd topcell=antenna_long_wire -rd report=$(abspath $(STRICT_ANTENNA))_faults/long_wire.lyrdb -rd threads=1 \
+	  > $(STRICT_ANTENNA)_faults/deck.log 2>&1
+	if python3 scripts/strict_antenna.py $(STRICT_ANTENNA)_faults/long_wire.lyrdb --top antenna_long_wire \
+	  > $(STRICT_ANTENNA)_faults/run.log 2>&1; then \
+	  cat $(STRICT_ANTENNA)_faults/run.log; echo "strict-antenna-faults: the long wire passed"; exit 1; fi
+	cat $(STRICT_ANTENNA)_faults/run.log
+	grep -q '^ANTENNA ERROR: gate at .*: ratio 3[0-9][0-9]\.[0-9] against 200 (first flagged by Ant.b_Metal2)' \
+	  $(STRICT_ANTENNA)_faults/run.log
+	@echo "strict-antenna-faults: failed as expected"
+
 # SIGN-OFF
 # Both levels from the committed sources, then the sign-off command on each
 # level (the partition first, since the top's run reads its verdict) and the
@@ -258,7 +304,8 @@ OWN_CHECKS = check-floorplan-part check-floorplan-top check-floorplan-faults \
              scan-shift-part scan-shift-top scan-shift-faults \
              four-state four-state-faults \
              flat-timing flat-timing-faults clock-arrival-faults flat-reference-faults \
-             tm2-spacing tm2-spacing-faults handoff-faults
+             tm2-spacing tm2-spacing-faults handoff-faults \
+             strict-antenna strict-antenna-faults
 
 own-checks: gds-top
 	@failed=""; \

@@ -27,6 +27,8 @@ ORFS_WORK := $(BUILD_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+# Layouts that the GDS takes its cells from
+STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS) $(BLOCK_GDS)
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 FORCE:
 
@@ -41,7 +43,7 @@ endef
 
 # Stages that read a database with a clock tree, whose SDC then measures the
 # port budgets from propagated clocks.
-TREE_STAGES = 12_global_route 13_detail_route 13_eco 14_fill
+TREE_STAGES = 12_global_route 13_detail_route 13_eco 13_antenna 14_fill
 
 # One OpenROAD stage: previous database in, own database and log out.
 define openroad_stage
@@ -110,7 +112,56 @@ $(eval $(call openroad_stage,11_cts,10_detail_place,$(SCRIPTS)/clock_tree.tcl $(
 $(eval $(call openroad_stage,12_global_route,11_cts,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,13_detail_route,12_global_route,$(SCRIPTS)/detail_route.tcl))
 $(eval $(call openroad_stage,13_eco,13_detail_route,$(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/setup_repair.tcl))
-$(eval $(call openroad_stage,14_fill,13_eco,$(SCRIPTS)/fill.tcl))
+
+# STRICT ANTENNA ECO
+# A level with STRICT_ANTENNA_ECO = 1 streams its routed ECO database, runs
+# the strict antenna deck on it (scripts/strict_antenna_deck.sh, about 16
+# minutes at the top on one thread) and gives each flagged gate a diode in
+# stage 13_antenna (flow/scripts/antenna_eco.tcl). ANTENNA_BLOCKS names the
+# routed database of each hardened block (MASTER=PATH), through which gates
+# inside a block are traced to its pins.
+ANTENNA = $(BUILD)/antenna
+export ANTENNA_GATES = $(abspath $(ANTENNA))/gates.txt
+ANTENNA_BLOCK_FILES = $(foreach block,$(ANTENNA_BLOCKS),$(lastword $(subst =, ,$(block))))
+
+$(ANTENNA)/strict.drc: scripts/strict_antenna_deck.sh
+	@mkdir -p $(@D)
+	scripts/strict_antenna_deck.sh $@
+
+ifeq ($(STRICT_ANTENNA_ECO),1)
+FILL_INPUT = 13_antenna
+
+$(ANTENNA)/routed.def: $(BUILD)/13_eco.odb
+	@mkdir -p $(@D) $(BUILD)/logs
+	echo 'read_db $(abspath $<); write_def $(abspath $@)' > $(ANTENNA)/write_def.tcl
+	$(OPENROAD) $(ANTENNA)/write_def.tcl > $(BUILD)/logs/13_antenna_def.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/13_antenna_def.log; exit 1; }
+
+$(ANTENNA)/routed.gds: $(ANTENNA)/routed.def $(SCRIPTS)/stream.py $(STREAM_GDS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r $(SCRIPTS)/stream.py \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd def_file=$< -rd lef_files="$(LEF_FILES)" -rd gds_files="$(STREAM_GDS)" \
+	  -rd top=$(DESIGN_NAME) -rd out=$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/logs/13_antenna_gds.log 2>&1 || { tail -n 30 $(BUILD)/logs/13_antenna_gds.log; exit 1; }
+
+$(ANTENNA)/routed.lyrdb: $(ANTENNA)/routed.gds $(ANTENNA)/strict.drc
+	@echo "== $(LEVEL) strict antenna deck"
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=$(DESIGN_NAME) \
+	  -rd report=$(abspath $@) -rd threads=$(NUM_CORES) > $(BUILD)/logs/13_antenna_deck.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/13_antenna_deck.log; rm -f $@; exit 1; }
+
+$(ANTENNA)/gates.txt: $(ANTENNA)/routed.lyrdb scripts/strict_antenna.py
+	python3 scripts/strict_antenna.py $< --top $(DESIGN_NAME) --gates $@ > $(ANTENNA)/gates.log 2>&1 \
+	  || { cat $(ANTENNA)/gates.log; exit 1; }
+	@tail -n 1 $(ANTENNA)/gates.log
+
+$(eval $(call settings_stamp,13_antenna,ANTENNA_CELL ANTENNA_ROUNDS ANTENNA_BLOCKS MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call openroad_stage,13_antenna,13_eco,$(SCRIPTS)/antenna_eco.tcl $(ANTENNA)/gates.txt $(ANTENNA_BLOCK_FILES)))
+else
+FILL_INPUT = 13_eco
+endif
+
+$(eval $(call openroad_stage,14_fill,$(FILL_INPUT),$(SCRIPTS)/fill.tcl))
 
 # FINAL VIEWS
 # final.odb, final.def, final.v and the SPEF files come from one session, and
@@ -122,8 +173,6 @@ $(BUILD)/final.odb: $(BUILD)/14_fill.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/final_t
 	  /usr/bin/time -f 'final: %e s, %M kB' $(OPENROAD) $(SCRIPTS)/final.tcl \
 	  > $(BUILD)/logs/15_final.log 2>&1 || { tail -n 30 $(BUILD)/logs/15_final.log; exit 1; }
 	@cat $(BUILD)/reports/final.rpt
-
-STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS) $(BLOCK_GDS)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(SCRIPTS)/stream.py $(STREAM_GDS)
 	@echo "== $(LEVEL) gds"

@@ -138,6 +138,11 @@ export ANTENNA_CELL          = sg13g2_antennanp
 # at two with part_cfg_rdata[65] at ratio 377.5 against 200. A round runs
 # only while a violation is left.
 export ANTENNA_ROUNDS        = 4
+# The strict antenna deck on the routed ECO database, and a diode at each gate
+# that it flags (stage 13_antenna). r21's top had 12 nets flagged, 9 over 220
+# against 200, all at u_part3's pins and at hold buffers fed by partitions.
+export STRICT_ANTENNA_ECO    = 1
+export ANTENNA_BLOCKS        = zsd_part=$(REPO_ROOT)/build/zsd_part/final.odb
 export ANTENNA_GUARD_MASTERS = zsd_part
 
 # ECO
