@@ -105,13 +105,15 @@ $(eval $(call settings_stamp,11_cts,SRAM_MASTERS CTS_CLUSTER_SIZE CTS_CLUSTER_DI
 $(eval $(call settings_stamp,12_global_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS \
   ANTENNA_CELL ANTENNA_GUARD_MASTERS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call settings_stamp,13_detail_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_ROUNDS))
-$(eval $(call settings_stamp,13_eco,ECO_ROUNDS ECO_TRIM_ROUNDS ECO_TRIM_TOLERANCE PARTITION_TRIM PARTITION_LEAD SHIFT_BALANCE ECO_SKEW_ROUNDS ECO_UPSIZE ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_BUFFERING ECO_SKEW_BUFFER ECO_SKEW_ROOM ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_PARTITION_OUTPUT ECO_RESET_PORTS ECO_RESET_BUFFER HOLD_SLACK_MARGIN ANTENNA_CELL ANTENNA_ROUNDS DONT_USE_CELLS))
+ECO_SETTINGS = ECO_ROUNDS ECO_TRIM_ROUNDS ECO_TRIM_TOLERANCE PARTITION_TRIM PARTITION_LEAD SHIFT_BALANCE ECO_SKEW_ROUNDS ECO_UPSIZE ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_BUFFERING ECO_SKEW_BUFFER ECO_SKEW_ROOM ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_PARTITION_OUTPUT ECO_RESET_PORTS ECO_RESET_BUFFER HOLD_SLACK_MARGIN ANTENNA_CELL ANTENNA_ROUNDS DONT_USE_CELLS
+ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/setup_repair.tcl
+$(eval $(call settings_stamp,13_eco,$(ECO_SETTINGS)))
 $(eval $(call settings_stamp,14_fill,FILL_CELLS))
 
 $(eval $(call openroad_stage,11_cts,10_detail_place,$(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,12_global_route,11_cts,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,13_detail_route,12_global_route,$(SCRIPTS)/detail_route.tcl))
-$(eval $(call openroad_stage,13_eco,13_detail_route,$(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/setup_repair.tcl))
+$(eval $(call openroad_stage,13_eco,13_detail_route,$(ECO_SCRIPTS)))
 
 # STRICT ANTENNA ECO
 # A level with STRICT_ANTENNA_ECO = 1 streams its routed ECO database, runs
@@ -129,7 +131,7 @@ $(ANTENNA)/strict.drc: scripts/strict_antenna_deck.sh
 	scripts/strict_antenna_deck.sh $@
 
 ifeq ($(STRICT_ANTENNA_ECO),1)
-FILL_INPUT = 13_antenna
+FILL_INPUT = 13_antenna_eco
 
 $(ANTENNA)/routed.def: $(BUILD)/13_eco.odb
 	@mkdir -p $(@D) $(BUILD)/logs
@@ -157,6 +159,19 @@ $(ANTENNA)/gates.txt: $(ANTENNA)/routed.lyrdb scripts/strict_antenna.py
 
 $(eval $(call settings_stamp,13_antenna,ANTENNA_CELL ANTENNA_ROUNDS ANTENNA_BLOCKS MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call openroad_stage,13_antenna,13_eco,$(SCRIPTS)/antenna_eco.tcl $(ANTENNA)/gates.txt $(ANTENNA_BLOCK_FILES)))
+
+# The moved cells and rerouted nets shift a few paths (r22a: one scan hold at
+# fast from +0.048 to -0.042 ns), so one more ECO round runs on the extracted
+# wires: it stops at once when nothing misses. No clock trims or useful skew
+# are added in it.
+$(eval $(call settings_stamp,13_antenna_eco,$(ECO_SETTINGS)))
+$(BUILD)/13_antenna_eco.odb: $(BUILD)/13_antenna.odb $(ECO_SCRIPTS) $(SCRIPTS)/open.tcl $(SDC_FILE) $(BUILD)/settings/13_antenna_eco
+	@echo "== $(LEVEL) 13_antenna_eco"
+	IN_DB=$(abspath $<) OUT_DB=$(abspath $@) STAGE=13_antenna_eco CLOCK_TREE_BUILT=1 \
+	  ECO_ROUNDS=1 ECO_TRIM_ROUNDS=0 ECO_SKEW_ROUNDS=0 \
+	  /usr/bin/time -f '13_antenna_eco: %e s, %M kB' $(OPENROAD) $(SCRIPTS)/eco.tcl \
+	  > $(BUILD)/logs/13_antenna_eco.log 2>&1 || { tail -n 30 $(BUILD)/logs/13_antenna_eco.log; exit 1; }
+	@tail -n 1 $(BUILD)/logs/13_antenna_eco.log
 else
 FILL_INPUT = 13_eco
 endif
