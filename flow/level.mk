@@ -161,14 +161,16 @@ $(eval $(call settings_stamp,13_antenna,ANTENNA_CELL ANTENNA_ROUNDS ANTENNA_BLOC
 $(eval $(call openroad_stage,13_antenna,13_eco,$(SCRIPTS)/antenna_eco.tcl $(ANTENNA)/gates.txt $(ANTENNA_BLOCK_FILES)))
 
 # The moved cells and rerouted nets shift a few paths (r22a: one scan hold at
-# fast from +0.048 to -0.042 ns), so one more ECO round runs on the extracted
-# wires: it stops at once when nothing misses. No clock trims or useful skew
-# are added in it.
-$(eval $(call settings_stamp,13_antenna_eco,$(ECO_SETTINGS)))
+# fast from +0.048 to -0.042 ns), so up to ANTENNA_ECO_ROUNDS more ECO rounds
+# run on the extracted wires; they stop at once when nothing misses. A round's
+# own antenna diodes can load a net past its limit after its repair (r22b:
+# 306.2 fF against 300 fF at a repeater with five diodes), which the next
+# round repairs. No clock trims or useful skew are added in them.
+$(eval $(call settings_stamp,13_antenna_eco,$(ECO_SETTINGS) ANTENNA_ECO_ROUNDS))
 $(BUILD)/13_antenna_eco.odb: $(BUILD)/13_antenna.odb $(ECO_SCRIPTS) $(SCRIPTS)/open.tcl $(SDC_FILE) $(BUILD)/settings/13_antenna_eco
 	@echo "== $(LEVEL) 13_antenna_eco"
 	IN_DB=$(abspath $<) OUT_DB=$(abspath $@) STAGE=13_antenna_eco CLOCK_TREE_BUILT=1 \
-	  ECO_ROUNDS=1 ECO_TRIM_ROUNDS=0 ECO_SKEW_ROUNDS=0 \
+	  ECO_ROUNDS=$(ANTENNA_ECO_ROUNDS) ECO_TRIM_ROUNDS=0 ECO_SKEW_ROUNDS=0 \
 	  /usr/bin/time -f '13_antenna_eco: %e s, %M kB' $(OPENROAD) $(SCRIPTS)/eco.tcl \
 	  > $(BUILD)/logs/13_antenna_eco.log 2>&1 || { tail -n 30 $(BUILD)/logs/13_antenna_eco.log; exit 1; }
 	@tail -n 1 $(BUILD)/logs/13_antenna_eco.log

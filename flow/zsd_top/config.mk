@@ -143,6 +143,8 @@ export ANTENNA_ROUNDS        = 4
 # against 200, all at u_part3's pins and at hold buffers fed by partitions.
 export STRICT_ANTENNA_ECO    = 1
 export ANTENNA_BLOCKS        = zsd_part=$(REPO_ROOT)/build/zsd_part/final.odb
+# ECO rounds on the extracted wires after that stage (13_antenna_eco)
+export ANTENNA_ECO_ROUNDS    = 3
 export ANTENNA_GUARD_MASTERS = zsd_part
 
 # ECO
