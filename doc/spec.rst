@@ -813,6 +813,13 @@ Layers and power
 - TopMetal2 lines keep 5 um apart wherever one is wider than 5 um and they run side
   by side for more than 50 um, straps and rings included (TM2.bR). The kit's deck
   checks this rule only as a recommended rule, so the project measures it itself.
+- Antennas: every gate, inside a partition too, meets the kit's cumulative ratio
+  (200 for metal) counting only the diffusion that the metals up to the layer
+  judged already join to it. The kit's deck and sign-off count a diode that only
+  a higher metal joins, and the partition's abstract carries no antenna values,
+  so the project runs a stricter copy of the kit's deck on each level's GDS
+  (``make strict-antenna``). A gate up to 1.1 times the limit may stand and is
+  listed; one above it fails.
 
 Static IR drop is limited to 2% per rail. Because the drops of the two levels add,
 each level gets 1%. The partition is measured from its TopMetal1 pins, the top from

@@ -319,3 +319,23 @@ and detailed routing.
      - 0
      - 215,919
      - `r19_strip_clock_trims.rst <r19_strip_clock_trims.rst>`_
+   * - r22a
+     - ``zsd_top``
+     - strict antenna deck and diodes on r21's routed database: deck clean, hold missed at fast
+     - +0.258
+     - 0
+     - -0.042
+     - 0
+     - 
+     - 216,082
+     - `r22_strict_antennas.rst <r22_strict_antennas.rst>`_
+   * - r22c
+     - ``zsd_top``
+     - r22a and up to three ECO rounds: SIGNOFF OPEN (29 checks pass, ``electrical`` open on its ``tool:`` row), all 19 own checks pass, strict deck clean
+     - +0.270
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 216,135
+     - `r22_strict_antennas.rst <r22_strict_antennas.rst>`_

@@ -17,47 +17,53 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The partition's figures come from r15 and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)),
-the top's from r19, r20b and r21 ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
+the top's from r22c ([runs/r22_strict_antennas.rst](runs/r22_strict_antennas.rst)),
+with r19 to r21 before it ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
 PASS with 28 checks, in r15, r16, r18, r19 and r21 (fresh clones from r16 on,
 each with the same netlist).
 
-The top now has a stepped band strip and clock trims. Its adopted layout is
-r21's: `make signoff` in one piece in a fresh clone of f794c8a (177 minutes),
-whose top netlist is identical to that of the trial r20b. In r21 the partition
-signed off again, every own check passed (`own-checks: all 17 passed`, flat
-timing with both clock windows inside their limits among them), and the
-hand-off views were built. The top's `signoff run` passed 28 checks, DRC, LVS,
-antennas, `slack` in every mode, gate-level simulation of both netlists,
-equivalence, mutants, crossings, clocks and IR among them, with `electrical`
-open only on its `tool:` row (below). It ended in SIGNOFF FAIL on `record` alone,
-because that commit's figures were still r16b's; run again on r21's layout
-against the figures of 2af5318 (`--only` size, placement, routing, power,
-slack, bench, exceptions, sdc, constrained and record), `record` passed. r19,
-`make signoff` in a fresh clone of dda8321 (the strip alone), placed the top at
-49.1% and failed only the flat windows.
+The top has a stepped band strip, clock trims and, since r22, an antenna ECO
+stage. Its adopted layout is r22c's, built from r21's routed ECO database in
+r21's checkout with the flow of 7d68d31: r21 was `make signoff` in one piece in a fresh
+clone of f794c8a (177 minutes). A stricter copy of the kit's antenna deck
+found 9 nets of r21's top over 220 against the limit of 200 (worst 422.9), at
+partition pins and at hold buffers fed by partitions, which neither sign-off's
+`antenna` (it notes that it cannot check the partition's inputs, whose LEF has
+no `ANTENNAGATEAREA`) nor the router's `check_antennas` had seen. Stage `13_antenna` gives each
+gate that the deck flags a diode at its pin or under the partition pin that
+reaches it, and up to three ECO rounds on the extracted wires follow. On
+r22c the top's `signoff run` ended in SIGNOFF OPEN: 29 checks passed, DRC,
+LVS, antennas, `slack` in every mode, gate-level simulation of both netlists,
+equivalence, mutants, crossings, clocks, IR and `record` among them, with
+`electrical` open only on its `tool:` row (below); every own check passed
+(`own-checks: all 19 passed`, the strict antenna deck on both levels with no
+gate flagged among them, and flat timing with both clock windows inside their
+limits), and the hand-off views were built. A fresh-clone `make signoff` of
+the flow with the new stages has not been run yet.
 The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
 checks only) names its reason, r13's gate-level stop. The run records are in
 [runs/](runs/index.rst), and the figures name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.260 ns | r15, r20b, r21 |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.048 ns, `shift` included | r15, r20b, r21 |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.270 ns | r15, r22c |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.047 ns, `shift` included | r15, r22c |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r20b, r21 |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r21, r22c |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
 | Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r15 |
-| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 49.1% at placement | r03, r19, r20b, r21 |
+| Utilization | 52% partition, 50% top | partition 52.1% (r03); top 49.1% at placement | r03, r19, r21, r22c |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r20b, r21 |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r20b, r21 |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r19, r20b, r21 |
-| DRC, LVS | clean | clean at both levels | r19, r20b, r21 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r20b, r21 |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r20b, r21 |
-| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.173 ns and hold +0.037 ns in every mode; port window 0.958 ns, shift window 0.991 ns at slow | `make flat-timing`, r20b, r21 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top: 28 checks pass, `electrical` open on its `tool:` row only, `record` passes against the committed figures on a second run (r21's whole run failed `record` on r16b's figures) | r19, r20b, r21 |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r21, r22c |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r21, r22c |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r21, r22c |
+| DRC, LVS | clean | clean at both levels | r21, r22c |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r21, r22c |
+| Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | no gate flagged at either level (r21's top: 9 nets over 220, worst 422.9) | `make strict-antenna`, r22c |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r21, r22c |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.173 ns and hold +0.037 ns in every mode; port window 0.966 ns, shift window 0.995 ns at slow | `make flat-timing`, r22c |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN: 29 checks pass, `record` among them, `electrical` open on its `tool:` row only | r21, r22c |
 
 Closed:
 
@@ -83,10 +89,10 @@ Closed:
 - Our own checks, each with a fault case that must fail: the floorplan and scan
   targets, the port buffers behind the ADC ports, the scan shift simulation on
   both final netlists, the four-state reset simulation, flat timing with the
-  clock arrival report across both levels, the TopMetal2 spacing and the hand-off
-  SDC and Liberty writers. `make own-checks` runs all of them and names each one
-  that fails. Flat timing refuses a port budget reference more than 0.1 ns from
-  the mean arrival at the top's registers (0.019 ns at worst on r16b), and
+  clock arrival report across both levels, the TopMetal2 spacing, the strict
+  antenna deck on both levels' GDS and the hand-off SDC and Liberty writers.
+  `make own-checks` runs all of them and names each one that fails. Flat
+  timing refuses a port budget reference more than 0.1 ns from the mean arrival at the top's registers (0.019 ns at worst on r16b), and
   `make flat-reference-faults` shows it refusing one when half of the top's
   register tree is slowed (1.328 ns off on r16b's files at `func`, slow).
 - The partition's synthesized count (19,926 against r11's 20,055) follows from
@@ -100,28 +106,46 @@ Closed:
   sizes the pairs and the lead chain for a 0.5 ns lead, and the shift chain, on
   the extracted wires, changing masters only so that each reading is exact. In
   r20b and r21 the port window is 0.958 ns (limit 1.0 ns) and the shift window 0.991 ns
-  (limit 1.2 ns) at slow, and flat setup and hold are met in every mode. The
+  (limit 1.2 ns) at slow, in r22c 0.966 ns and 0.995 ns, and flat setup and
+  hold are met in every mode. The
   tree's estimates had missed the extraction by 0.5 to 0.8 ns (r16b: 1.272 and
   1.866 ns), and two earlier corrections with new cells in the ECO stage (r17b,
   r18) landed up to 0.26 ns off. A partition output that misses setup with over
   0.5 ns of slew gets a buffer at its pin in the ECO stage (six scan outputs in
   r20b; `u_part0/scan_out[1]` had missed by 0.158 ns in r20a).
+- Antennas behind the partition pins (r22): the strict copy of the kit's deck
+  (`scripts/strict_antenna_deck.sh`, `make strict-antenna`, fault case
+  `make strict-antenna-faults`) flagged 12 nets of r21's top, 9 over 220
+  against 200. Stage `13_antenna` gives each flagged gate a diode at its pin or
+  straight under the partition pin that reaches it, moving the strip's cells
+  over by the diode's width where the rows are full (r22c: 14 diodes, 399
+  cells moved by 1.44 um), and up to three ECO rounds on the extracted wires
+  follow (`13_antenna_eco`: in r22 one hold miss at fast and one load miss that
+  the stage itself had caused were repaired there). On r22c the deck flags no
+  gate at either level.
 
 Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
 - Top `electrical`: the 521 ADC ports, whose buffers stand inside the
   partition. Sign-off reads the partition as a black box and cannot see them (a
-  `tool:` reason, tried again with signoff 1.6d on r16b); `make port-buffers`
-  stands in for it. Because the pending row covers the whole check, another
-  electrical miss would also show as OPEN, so each run's electrical items are
-  read in its record (r15a had two slew misses there, r19 one capacitance miss;
-  r15b, r16b, r20b and r21 none).
-- The flow's final report counts antenna diodes as fanout, and r20b's reads
-  one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8 diodes on
-  one net, the same in r21). Sign-off counts diodes as capacitance and not as fanout, and passes
-  that net. r19 had one capacitance miss under the `electrical` row
-  (`u_ptr_band0.q[3]`, 302.8 fF against 300 fF, after the last ECO round's
-  rerouting); r20b none.
+  `tool:` reason, tried again with signoff 1.6d on r16b, r21 and r22c);
+  `make port-buffers` stands in for it. Because the pending row covers the
+  whole check, another electrical miss would also show as OPEN, so each run's
+  electrical items are read in its record (r15a had two slew misses there, r19
+  and r22b one capacitance miss each; r15b, r16b, r20b, r21 and r22c none).
+- Sign-off's `antenna` check notes that it does not check the partition's
+  inputs, for want of `ANTENNAGATEAREA` in the partition's LEF. The strict deck
+  (`make strict-antenna`) stands in for it; writing the gate areas of each
+  partition input, and the partition's own metal on each pin, into the abstract
+  LEF would let sign-off and the router's own antenna repair see those gates.
+- The antenna stage and the ECO rounds after it (r22c) were run on r21's routed
+  database in r21's checkout, not yet in a fresh-clone `make signoff` of the
+  flow that holds them.
+- The flow's final report counts antenna diodes as fanout: r20b's and r21's
+  read one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8
+  diodes on one net). Sign-off counts diodes as capacitance and not as fanout.
+  In r22c the ECO rounds after the antenna stage split that net, and the
+  report lists no miss.
 
 ## Building
 
@@ -145,7 +169,10 @@ default) and `SIGNOFF_THREADS` that of the sign-off runs (4). A whole
 `make -j2 signoff` took 133 minutes on 8 cores in r16, beside another build on
 the same 15-core machine (the partition flow about 35 minutes, the top's
 detailed routing 16 and its two ECO rounds 47, each sign-off run about 15 to
-30, the own checks about 20). The flow repeats exactly at a fixed thread count.
+30, the own checks about 20). The top's antenna stages added about 40 minutes
+in r22c (the strict deck 14, `13_antenna` 14, the ECO rounds after it 9, the
+streaming and the rest), and the strict deck on both final layouts about 16
+to the own checks. The flow repeats exactly at a fixed thread count.
 
 ## Tests
 

@@ -202,6 +202,45 @@ to `ANTENNA_ROUNDS` more rounds of diodes: a round that finds no timing or
 electrical miss stops before routing, and in r15b the first round's two
 leftover nets stayed to sign-off that way.
 
+### Strict antennas (`13_antenna`, top)
+
+Neither OpenROAD's `check_antennas` nor sign-off's `antenna` sees the gates
+behind a partition's pins, because the partition's abstract has no antenna
+values, and the kit's antenna deck counts a driver or diode that only a
+higher metal joins to a gate. A stricter run-time copy of the kit's deck
+(`scripts/strict_antenna_deck.sh`) counts diffusion only where the metals up
+to the layer being judged join it. On r21's top GDS it flagged 16 gates on 12
+nets, 9 of them over 220 against the limit of 200 (the worst 422.9 at
+`u_part3/rd_addr[0]`): inputs at `u_part3`'s lower edge and hold buffers fed by
+partition outputs. The diodes that the routing stage had placed beside those
+partition pins stood up to 190 um off, where the strip under `u_part3` had
+room (its rows are 99% full there), and the router joined them over Metal5.
+
+With `STRICT_ANTENNA_ECO = 1` the routed ECO database is streamed and the
+strict deck runs on it (14 to 17 minutes on one thread;
+`build/zsd_top/antenna/`). Stage `13_antenna` (`flow/scripts/antenna_eco.tcl`)
+then gives each flagged gate a diode where it protects it: beside a top cell,
+on each of its signal inputs, or, for a gate inside a partition, in the top
+strip row straight under the partition pin that the gate's input reaches,
+traced through the partition's routed database (`ANTENNA_BLOCKS`). A
+legalizer would put the diode into the nearest gap again, so each diode takes
+its three sites itself: the cells between its place and the nearest gap of
+that width in the same row, or in the two rows on either side, move over by
+1.44 um towards the gap (the side and row with the fewest cells, a clock tree
+cell counting ten). Every net of a moved cell is routed again, followed by the
+router's own antenna rounds. A gate that no diode at the top can reach is
+reported and left to the `strict-antenna` check. In r22 the stage placed 14
+diodes, moved 399 cells and routed 403 nets again; the router's own rounds
+went from 2 nets to 11, 1 and 0. The moved cells cost one scan hold at fast
+(-0.042 ns, `u_rd_return3.q[25]` to `u_packer.rd_addr[8]`), so stage
+`13_antenna_eco` runs up to `ANTENNA_ECO_ROUNDS` (3) rounds of the ECO script
+on the extracted wires, without clock trims or useful skew: in r22c the first
+repaired the hold, the second a load of 306.2 fF that the first round's own
+diodes had made, and the third found nothing. The partition passed the
+strict deck in r21 with no gate flagged, so it runs no such stage; the own
+check `make strict-antenna` runs the deck on both levels' final GDS and fails
+on any gate over 1.1 times the limit, and lists those between.
+
 Only plain fill cells are placed (`sg13g2_fill_8` to `_1`), since the kit's
 decap cells break M1.b. The database and the DEF are written before
 extraction, which drops the router's patches. The timing summary in
