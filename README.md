@@ -70,7 +70,7 @@ Closed:
 - Specification, interface note, design review table, reference model and
   testbench (all tests passing on the RTL and on both netlists of each level),
   mutation and coverage bars, coverage in CI. `.ci/run` passed in a fresh clone
-  of 2af5318 with an empty HOME (11 passed, 0 failed).
+  of 7d68d31 (the flow of r22c) with an empty HOME (11 passed, 0 failed).
 - Both levels placed, routed and streamed to GDS with scan chains and clock
   trees, an ECO stage on the extracted routed database, and hand-off views
   (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
