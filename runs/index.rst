@@ -339,3 +339,13 @@ and detailed routing.
      - 0
      - 216,135
      - `r22_strict_antennas.rst <r22_strict_antennas.rst>`_
+   * - r23
+     - both
+     - ``make signoff`` in a fresh clone of 7d68d31: partition SIGNOFF PASS; top final netlist identical to r22c's (figures from the flow's final report)
+     - +0.270
+     - 0
+     - +0.053
+     - 0
+     - 
+     - 216,135
+     - `r22_strict_antennas.rst <r22_strict_antennas.rst>`_

@@ -106,5 +106,17 @@ setup (+0.173 ns) and hold (+0.037 ns) in every mode, with the port window at
 0.966 ns (limit 1.0 ns; r21 0.958 ns) and the shift window at 0.995 ns (limit
 1.2 ns; r21 0.991 ns) at slow. ``make handoff`` rebuilt the top's views.
 
-r22c's layout is adopted. A fresh-clone ``make signoff`` of the flow with the
-new stages (7d68d31) was started after it, as r23.
+r22c's layout is adopted.
+
+r23
+---
+
+``make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=3`` in a fresh clone of 7d68d31.
+The partition signed off again (SIGNOFF PASS, 28 checks) with r21's netlist.
+The top's synthesized netlist equalled r21's but for the source paths, its
+detailed route gave the same wire length and via count (2,448,005 um, 90,926),
+its ECO stage the same log lines, the strict deck the same 32 gates, and
+``13_antenna`` the same 14 diodes; its final netlist is identical to r22c's
+(final report: setup +0.270 ns, hold +0.144 ns at slow and +0.053 ns at fast,
+216,135 um2). It reached the top's GDS 185 minutes after the start. The top's sign-off
+and the own checks were still running when this record was written.

@@ -39,8 +39,12 @@ equivalence, mutants, crossings, clocks, IR and `record` among them, with
 `electrical` open only on its `tool:` row (below); every own check passed
 (`own-checks: all 19 passed`, the strict antenna deck on both levels with no
 gate flagged among them, and flat timing with both clock windows inside their
-limits), and the hand-off views were built. A fresh-clone `make signoff` of
-the flow with the new stages has not been run yet.
+limits), and the hand-off views were built. r23, `make -j2 signoff` in a
+fresh clone of 7d68d31, rebuilt the partition (SIGNOFF PASS, 28 checks, the
+same netlist as r21) and the top through the antenna stages to a final
+netlist identical to r22c's (the same strict-deck gates and the same stage
+logs); its top sign-off and own checks were still running when these lines
+were written.
 The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
 checks only) names its reason, r13's gate-level stop. The run records are in
 [runs/](runs/index.rst), and the figures name the record they come from.
@@ -138,9 +142,8 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   (`make strict-antenna`) stands in for it; writing the gate areas of each
   partition input, and the partition's own metal on each pin, into the abstract
   LEF would let sign-off and the router's own antenna repair see those gates.
-- The antenna stage and the ECO rounds after it (r22c) were run on r21's routed
-  database in r21's checkout, not yet in a fresh-clone `make signoff` of the
-  flow that holds them.
+- r23's top sign-off and own checks (fresh clone of 7d68d31) had not finished
+  when these lines were written; r22c's are the ones recorded.
 - The flow's final report counts antenna diodes as fanout: r20b's and r21's
   read one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8
   diodes on one net). Sign-off counts diodes as capacitance and not as fanout.
