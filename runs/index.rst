@@ -341,11 +341,11 @@ and detailed routing.
      - `r22_strict_antennas.rst <r22_strict_antennas.rst>`_
    * - r23
      - both
-     - ``make signoff`` in a fresh clone of 7d68d31: partition SIGNOFF PASS; top final netlist identical to r22c's (figures from the flow's final report)
+     - ``make signoff`` in a fresh clone of 7d68d31: partition SIGNOFF PASS; top final netlist identical to r22c's, SIGNOFF OPEN (29 checks pass, ``electrical`` open on its ``tool:`` row), all 19 own checks pass
      - +0.270
      - 0
-     - +0.053
+     - +0.047
      - 0
-     - 
+     - 0
      - 216,135
      - `r22_strict_antennas.rst <r22_strict_antennas.rst>`_

@@ -118,5 +118,9 @@ detailed route gave the same wire length and via count (2,448,005 um, 90,926),
 its ECO stage the same log lines, the strict deck the same 32 gates, and
 ``13_antenna`` the same 14 diodes; its final netlist is identical to r22c's
 (final report: setup +0.270 ns, hold +0.144 ns at slow and +0.053 ns at fast,
-216,135 um2). It reached the top's GDS 185 minutes after the start. The top's sign-off
-and the own checks were still running when this record was written.
+216,135 um2). It reached the top's GDS 185 minutes after the start and ended
+after 216 minutes: the top's sign-off in SIGNOFF OPEN with 29 checks passing,
+``electrical`` open on its ``tool:`` row alone and ``record`` passing (15 of 15
+items; setup +0.270463 ns, hold +0.046698 ns, 216,135 um2, 2.4307 m,
+115.88 mW, as in r22c), ``own-checks: all 19 passed``, and the hand-off views
+built.

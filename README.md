@@ -17,7 +17,7 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The partition's figures come from r15 and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)),
-the top's from r22c ([runs/r22_strict_antennas.rst](runs/r22_strict_antennas.rst)),
+the top's from r22c and r23 ([runs/r22_strict_antennas.rst](runs/r22_strict_antennas.rst)),
 with r19 to r21 before it ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
 PASS with 28 checks, in r15, r16, r18, r19 and r21 (fresh clones from r16 on,
@@ -40,19 +40,19 @@ equivalence, mutants, crossings, clocks, IR and `record` among them, with
 (`own-checks: all 19 passed`, the strict antenna deck on both levels with no
 gate flagged among them, and flat timing with both clock windows inside their
 limits), and the hand-off views were built. r23, `make -j2 signoff` in a
-fresh clone of 7d68d31, rebuilt the partition (SIGNOFF PASS, 28 checks, the
-same netlist as r21) and the top through the antenna stages to a final
-netlist identical to r22c's (the same strict-deck gates and the same stage
-logs); its top sign-off and own checks were still running when these lines
-were written.
+fresh clone of 7d68d31, built all of this again in one piece (216 minutes):
+the partition signed off (SIGNOFF PASS, 28 checks, r21's netlist), the top's
+final netlist is identical to r22c's, its sign-off ended in SIGNOFF OPEN with
+the same 29 checks passing and the same figures, `record` among them, and
+`own-checks: all 19 passed`.
 The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
 checks only) names its reason, r13's gate-level stop. The run records are in
 [runs/](runs/index.rst), and the figures name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.270 ns | r15, r22c |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.047 ns, `shift` included | r15, r22c |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.270 ns | r15, r22c, r23 |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.047 ns, `shift` included | r15, r22c, r23 |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
 | Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r21, r22c |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
@@ -67,7 +67,7 @@ checks only) names its reason, r13's gate-level stop. The run records are in
 | Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | no gate flagged at either level (r21's top: 9 nets over 220, worst 422.9) | `make strict-antenna`, r22c |
 | Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r21, r22c |
 | Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.173 ns and hold +0.037 ns in every mode; port window 0.966 ns, shift window 0.995 ns at slow | `make flat-timing`, r22c |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN: 29 checks pass, `record` among them, `electrical` open on its `tool:` row only | r21, r22c |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN: 29 checks pass, `record` among them, `electrical` open on its `tool:` row only | r22c, r23 |
 
 Closed:
 
@@ -142,8 +142,6 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   (`make strict-antenna`) stands in for it; writing the gate areas of each
   partition input, and the partition's own metal on each pin, into the abstract
   LEF would let sign-off and the router's own antenna repair see those gates.
-- r23's top sign-off and own checks (fresh clone of 7d68d31) had not finished
-  when these lines were written; r22c's are the ones recorded.
 - The flow's final report counts antenna diodes as fanout: r20b's and r21's
   read one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8
   diodes on one net). Sign-off counts diodes as capacitance and not as fanout.
