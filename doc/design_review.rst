@@ -109,11 +109,15 @@ specification.
        paths miss hold by 1.5 to 3 ns.
      - medium
      - The fabric tree's insertion delay is built up to the core tree's (Clocks).
-     - Partly closed (r12). The fabric tree is built up with 12 delay cells to
-       within 0.06 ns of the core tree's mean at slow, and the bridge paths hold
-       in ``shift`` at every corner in sign-off. Open: hold from the AHB-Lite
-       ports into the fabric registers in ``shift`` (-0.479 ns at slow), and the
-       flat-timing clock report's shift window of 1.770 ns against 1.2 ns at slow.
+     - Closed (r22c, r23). In r12 the fabric tree was built up with 12 delay
+       cells to within 0.06 ns of the core tree's mean at slow and the bridge
+       paths held in ``shift``, but hold from the AHB-Lite ports into the fabric
+       registers missed in ``shift`` (-0.479 ns at slow) and the flat-timing
+       shift window was 1.770 ns against 1.2 ns. The tester's budgets are now
+       counted from a register on sign-off's safe side (7295f9f), and the ECO
+       stage sizes the shift chain on the extracted wires: the top's sign-off
+       ``slack`` passes in ``shift`` at every corner, and the flat shift window
+       is 0.995 ns at slow (``make flat-timing``).
    * - S1
      - Beats of a trigger accepted just before a core reset arrive after it and
        pair with the first trigger accepted after it.
@@ -164,5 +168,5 @@ The covering tests are runs of the top-level testbench, named by their ``+test``
 plusarg. All eleven runs pass on the RTL. S4 is covered only in part: a start that
 is refused because data is held in the buffers is tested, but a start while an
 accepted trigger's beats are still due cannot be made from the bus, because a
-bridge write takes longer than the front end's latest beat. On the routed top of
-r12, S5 is closed and R10 partly closed.
+bridge write takes longer than the front end's latest beat. S5 has been closed on the routed top since r12, and R10 since r22c
+(r23 repeated it from a fresh clone).
