@@ -79,10 +79,10 @@ Closed:
   trees, an ECO stage on the extracted routed database, and hand-off views
   (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
   mode).
-- `make signoff` in one piece from a fresh clone (r16, 1e52557): both levels
-  built from the sources, the partition signed off, the top's sign-off run and
-  the own checks run. It ends in failure, as it must while the own checks below
-  fail; see r16 for what it built.
+- `make signoff` in one piece from a fresh clone: both levels built from the
+  sources, each level's `signoff run`, the own checks and the hand-off views.
+  In r23 (7d68d31) it ended with exit status 0: partition SIGNOFF PASS, top
+  SIGNOFF OPEN on its pending row only, and `own-checks: all 19 passed`.
 - The top's `shift` hold and removal misses of r14b: the ECO stage and the final
   report now read the extraction before the constraints, so that the port budget
   references are chosen as in sign-off, and the flow counts the tester's budgets
@@ -132,7 +132,7 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
 - Top `electrical`: the 521 ADC ports, whose buffers stand inside the
   partition. Sign-off reads the partition as a black box and cannot see them (a
-  `tool:` reason, tried again with signoff 1.6d on r16b, r21 and r22c);
+  `tool:` reason, tried again with signoff 1.6d on r16b, r21, r22c and r23);
   `make port-buffers` stands in for it. Because the pending row covers the
   whole check, another electrical miss would also show as OPEN, so each run's
   electrical items are read in its record (r15a had two slew misses there, r19
@@ -167,13 +167,12 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
 default) and `SIGNOFF_THREADS` that of the sign-off runs (4). A whole
-`make -j2 signoff` took 133 minutes on 8 cores in r16, beside another build on
-the same 15-core machine (the partition flow about 35 minutes, the top's
-detailed routing 16 and its two ECO rounds 47, each sign-off run about 15 to
-30, the own checks about 20). The top's antenna stages added about 40 minutes
-in r22c (the strict deck 14, `13_antenna` 14, the ECO rounds after it 9, the
-streaming and the rest), and the strict deck on both final layouts about 16
-to the own checks. The flow repeats exactly at a fixed thread count.
+`make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=3` took 216 minutes in r23 on a
+15-core machine: the partition flow about 30 minutes, the top's flow to GDS
+about 150 (its antenna stages about 40 of them: the strict deck 14,
+`13_antenna` 14 and the ECO rounds after it 9), each sign-off run about 15 to
+30 and the own checks about 40. The flow repeats exactly at a fixed thread
+count.
 
 ## Tests
 
