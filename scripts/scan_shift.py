@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+from verilog_netlist import NetlistError, Parser, bus_bits
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # Ports held during shift. The clock port is driven by the testbench, scan_in and
@@ -33,28 +35,16 @@ class SetupError(Exception):
 
 
 # NETLIST READING
-TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
-
-
-def tokenize(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    for match in TOKEN.finditer(text):
-        escaped, name, based, number, punct = match.groups()
-        if escaped is not None:
-            yield ("id", escaped)
-        elif name is not None:
-            yield ("id", name)
-        elif based is not None:
-            yield ("const", based)
-        elif number is not None:
-            yield ("num", number)
-        else:
-            yield ("p", punct)
+# This check names nets and instances without the backslash and closing space
+# of an escaped name, and it expands every connection to single bits.
+def plain(name):
+    return name[1:-1] if name.startswith("\\") else name
 
 
 def constant_bits(text):
     width, value = text.split("'")
+    if not width or value[0] in "sS":
+        raise SetupError(f"unsupported constant {text}")
     base = value[0].lower()
     digits = value[1:].replace("_", "")
     if any(c in "xXzZ" for c in digits):
@@ -64,163 +54,40 @@ def constant_bits(text):
 
 
 class Module:
-    def __init__(self, name):
-        self.name = name
-        self.port_order = []
-        self.ports = {}        # name -> direction
-        self.ranges = {}       # name -> (msb, lsb) for vectors
+    def __init__(self, parsed):
+        self.name = plain(parsed.name)
+        self.port_order = [plain(port) for port in parsed.header]
+        self.ports = {plain(port): direction for port, direction in parsed.directions.items()}
+        self.ranges = {plain(name): span for name, span in parsed.spans.items()}
         self.instances = []    # (master, name, {pin: [bits msb first]})
-        self.assigns = []      # (lhs bits, rhs bits)
+        for master, name, pins in parsed.instances:
+            self.instances.append((plain(master), plain(name),
+                                   {plain(pin): self.expand(references) for pin, references in pins}))
+        self.assigns = [(self.expand(lhs), self.expand(rhs)) for lhs, rhs in parsed.assigns]
 
     def bits(self, name):
-        if name in self.ranges:
-            msb, lsb = self.ranges[name]
-            step = -1 if msb >= lsb else 1
-            return [f"{name}[{i}]" for i in range(msb, lsb + step, step)]
-        return [name]
+        return bus_bits(name, self.ranges[name]) if name in self.ranges else [name]
 
-
-class Parser:
-    def __init__(self, tokens, source):
-        self.tokens = list(tokens)
-        self.position = 0
-        self.source = source
-
-    def peek(self):
-        return self.tokens[self.position] if self.position < len(self.tokens) else ("eof", "")
-
-    def take(self, expected=None):
-        token = self.peek()
-        if expected is not None and token[1] != expected:
-            raise SetupError(f"{self.source}: expected '{expected}', found '{token[1]}' at token {self.position}")
-        self.position += 1
-        return token
-
-    def number(self):
-        kind, value = self.take()
-        if kind != "num":
-            raise SetupError(f"{self.source}: expected a number, found '{value}'")
-        return int(value)
-
-    def modules(self):
-        found = {}
-        while self.peek()[0] != "eof":
-            kind, value = self.take()
-            if value == "module":
-                module = self.module()
-                found[module.name] = module
-            elif kind == "p" and value == "`":
-                while self.peek()[0] != "eof" and self.peek()[1] != "module":
-                    self.take()
+    def expand(self, references):
+        bits = []
+        for kind, name, span in references:
+            if kind == "const":
+                bits += constant_bits(name)
+            elif span is None:
+                bits.append(plain(name))
             else:
-                raise SetupError(f"{self.source}: unexpected '{value}' outside a module")
-        return found
-
-    def range(self):
-        self.take("[")
-        msb = self.number()
-        self.take(":")
-        lsb = self.number()
-        self.take("]")
-        return msb, lsb
-
-    def module(self):
-        module = Module(self.take()[1])
-        if self.peek()[1] == "(":
-            self.take("(")
-            while self.peek()[1] != ")":
-                kind, value = self.take()
-                if kind == "id":
-                    module.port_order.append(value)
-                elif value != ",":
-                    raise SetupError(f"{self.source}: ANSI or unusual port list in module {module.name}")
-            self.take(")")
-        self.take(";")
-
-        while True:
-            kind, value = self.take()
-            if value == "endmodule":
-                break
-            if value in ("input", "output", "inout", "wire"):
-                self.declaration(module, value)
-            elif value == "assign":
-                lhs = self.expression(module)
-                self.take("=")
-                rhs = self.expression(module)
-                self.take(";")
-                module.assigns.append((lhs, rhs))
-            elif kind == "id":
-                self.instance(module, value)
-            else:
-                raise SetupError(f"{self.source}: unexpected '{value}' in module {module.name}")
-
-        missing = [port for port in module.port_order if port not in module.ports]
-        if missing:
-            raise SetupError(f"{self.source}: ports without a declaration in {module.name}: {missing[:5]}")
-        return module
-
-    def declaration(self, module, keyword):
-        if self.peek()[1] == "wire":
-            self.take()
-        vector = self.range() if self.peek()[1] == "[" else None
-        while True:
-            name = self.take()[1]
-            if vector:
-                module.ranges[name] = vector
-            if keyword != "wire":
-                module.ports[name] = keyword
-            if self.take()[1] == ";":
-                return
-
-    def expression(self, module):
-        kind, value = self.peek()
-        if value == "{":
-            self.take()
-            bits = []
-            while True:
-                bits += self.expression(module)
-                if self.take()[1] == "}":
-                    return bits
-        self.take()
-        if kind == "const":
-            return constant_bits(value)
-        if kind != "id":
-            raise SetupError(f"{self.source}: unexpected '{value}' in an expression")
-        if self.peek()[1] == "[":
-            self.take("[")
-            first = self.number()
-            if self.peek()[1] == ":":
-                self.take(":")
-                last = self.number()
-                self.take("]")
-                step = -1 if first >= last else 1
-                return [f"{value}[{i}]" for i in range(first, last + step, step)]
-            self.take("]")
-            return [f"{value}[{first}]"]
-        return module.bits(value)
-
-    def instance(self, module, master):
-        if self.peek()[1] == "#":
-            raise SetupError(f"{self.source}: parameterized instance of {master}")
-        name = self.take()[1]
-        pins = {}
-        self.take("(")
-        while self.peek()[1] != ")":
-            self.take(".")
-            pin = self.take()[1]
-            self.take("(")
-            pins[pin] = [] if self.peek()[1] == ")" else self.expression(module)
-            self.take(")")
-            if self.peek()[1] == ",":
-                self.take()
-        self.take(")")
-        self.take(";")
-        module.instances.append((master, name, pins))
+                bits += bus_bits(plain(name), span)
+        return bits
 
 
+# Comments are stripped from the whole text first, so a comment marker inside
+# an escaped name cuts the name here (the port-buffer check reads it whole).
 def read_netlist(path):
     text = Path(path).read_text()
-    return Parser(tokenize(text), str(path)).modules()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    parser = Parser(text, str(path), directives=True, null_ports=True)
+    return {plain(parsed.name): Module(parsed) for parsed in parser.each_module()}
 
 
 # CONNECTIVITY
@@ -510,7 +377,7 @@ def main():
 
     try:
         faults, report = check(options)
-    except SetupError as error:
+    except (SetupError, NetlistError) as error:
         print(f"SCAN SHIFT ERROR: {error}")
         return 2
 

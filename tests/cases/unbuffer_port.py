@@ -6,6 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import port_buffers  # noqa: E402
+import verilog_netlist  # noqa: E402
 
 HOLD = re.compile(r"sg13g2_dlygate\w+$")
 
@@ -13,7 +14,7 @@ HOLD = re.compile(r"sg13g2_dlygate\w+$")
 def canonical(match):
     escaped = match.group(1)
     if escaped is not None:
-        return escaped if port_buffers.PLAIN.match(escaped) else "\\" + escaped + " "
+        return escaped if verilog_netlist.PLAIN.match(escaped) else "\\" + escaped + " "
     return match.group(0)
 
 
@@ -56,8 +57,8 @@ def main():
     options = parser.parse_args()
 
     try:
-        module = port_buffers.read_module(options.netlist, options.module)
-    except port_buffers.NetlistError as error:
+        module = verilog_netlist.read_module(options.netlist, options.module)
+    except verilog_netlist.NetlistError as error:
         sys.exit(str(error))
     connections = port_buffers.Connections(module, {})
 
@@ -79,7 +80,7 @@ def main():
 
     # Drop the cells and their output wires, and put the port on the last one's loads
     text = Path(options.netlist).read_text()
-    tokens = [(canonical(match), match) for match in port_buffers.TOKEN.finditer(text)
+    tokens = [(canonical(match), match) for match in verilog_netlist.TOKEN.finditer(text)
               if not match.group(0).startswith(("//", "/*"))]
     cuts = []
     for index, (value, match) in enumerate(tokens):
@@ -104,7 +105,7 @@ def main():
     count = len(outside)
     print(f"{victim} now drives the {count} load{'s' if count != 1 else ''} of {removed} directly")
     if options.expect:
-        faulty = port_buffers.read_module(options.output, options.module)
+        faulty = verilog_netlist.read_module(options.output, options.module)
         problem = port_buffers.Connections(faulty, {}).buffer_problem(victim)
         if problem is None:
             sys.exit(f"{victim} still meets a buffer in {options.output}")
