@@ -27,6 +27,111 @@ if {$::env(ABSTRACT) eq "lef"} {
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_occupied_layers $output
+
+  # ANTENNA VALUES
+  # OpenROAD's abstract carries none, so neither the top's antenna repair nor
+  # sign-off's antenna check sees the gates behind the pins (sign-off notes it:
+  # "not checked, for want of ANTENNAGATEAREA in the LEF"). Each signal pin
+  # gets the block's own metal on its net, layer by layer, and each input the
+  # gate area of the cells that its net reaches inside, from the kit's LEF.
+  # No diffusion area is written: a block output's driver joins its pin over
+  # the block's own wires, often only through a higher metal, so the level
+  # above counts such a net as undriven at every layer.
+  set gate_areas [dict create]
+  set file [open $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef]
+  set macro ""
+  set pin ""
+  foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      MACRO { set macro [lindex $words 1]; set pin "" }
+      PIN { set pin [lindex $words 1] }
+      ANTENNAGATEAREA {
+        if {$macro ne "" && $pin ne ""} {
+          dict set gate_areas $macro $pin [lindex $words 1]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+    }
+  }
+  close $file
+
+  set antenna_lines [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set lines {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      set gate 0.0
+      foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getMaster]
+        set cell_pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [dict exists $gate_areas [$cell getName] $cell_pin]} {
+          set gate [expr {$gate + [dict get $gate_areas [$cell getName] $cell_pin]}]
+        }
+      }
+      if {$gate > 0} {
+        lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "    ANTENNAGATEAREA %.4f ;" $gate]
+      }
+    }
+    set metal [dict create]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            continue
+          }
+          set layer [[odb::dbWirePathShape_layer_get $path_shape] getName]
+          set area [expr {double([$shape getDX]) * [$shape getDY] / $dbu / $dbu}]
+          dict set metal $layer [expr {([dict exists $metal $layer] ? [dict get $metal $layer] : 0.0) + $area}]
+        }
+      }
+    }
+    dict for {layer area} $metal {
+      lappend lines [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $layer]
+    }
+    if {[llength $lines]} {
+      dict set antenna_lines [$bterm getName] $lines
+    }
+  }
+
+  set file [open $output]
+  set text [split [read $file] "\n"]
+  close $file
+  set result {}
+  set pin ""
+  set written 0
+  foreach line $text {
+    lappend result $line
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "PIN"} {
+      set pin [lindex $words 1]
+    } elseif {[lindex $words 0] eq "USE" && $pin ne "" && [dict exists $antenna_lines $pin]} {
+      lappend result {*}[dict get $antenna_lines $pin]
+      incr written
+    } elseif {[lindex $words 0] eq "END" && [lindex $words 1] eq $pin} {
+      set pin ""
+    }
+  }
+  if {$written != [dict size $antenna_lines]} {
+    error "antenna values for [dict size $antenna_lines] pins, but only $written pins found in $output"
+  }
+  set file [open $output w]
+  puts -nonewline $file [join $result "\n"]
+  close $file
+  puts "antenna values written for $written pins"
 } else {
   set corner [lindex $::env(CORNERS) 0]
   read_spef $::env(SPEF)

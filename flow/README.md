@@ -266,6 +266,15 @@ for the routing that the partition will still get, and the TopMetal1
 obstruction keeps the top's own straps off the partition. The supply pins are
 the TopMetal1 straps, and the signal pins are the placed Metal3 and Metal4 pins.
 
+Each signal pin then gets the partition's own metal on its net, layer by layer
+(`ANTENNAPARTIALMETALAREA`), and each input the gate area that its net reaches
+inside (`ANTENNAGATEAREA`, from the kit's LEF), since OpenROAD's abstract
+carries no antenna values and sign-off's `antenna` check at the top noted the
+partition's inputs as not checked for want of them. No diffusion area is
+written for outputs, so the top counts a net from a partition pin as undriven
+at every layer. On r22c's top, `check_antennas` with such a LEF found no
+violation.
+
 The Liberty views are written with `write_timing_model`, one corner per session,
 because with several corners loaded the fast view takes the slow
 clock-to-output. The clock port gets no driving cell in that session, since the
