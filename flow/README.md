@@ -273,7 +273,11 @@ carries no antenna values and sign-off's `antenna` check at the top noted the
 partition's inputs as not checked for want of them. No diffusion area is
 written for outputs, so the top counts a net from a partition pin as undriven
 at every layer. On r22c's top, `check_antennas` with such a LEF found no
-violation.
+violation. A probe of the top from synthesis with such a LEF, at 4 threads (so
+not the routing of r21), gave global route 240 antenna violations where r21
+had 228, repaired by jumpers, and its routed database before the ECO stage
+still had 7 gates over 220 in the strict deck (worst 281.6), against 5 (worst
+417.6) in r21's: the strict antenna stage stays needed.
 
 The Liberty views are written with `write_timing_model`, one corner per session,
 because with several corners loaded the fast view takes the slow
