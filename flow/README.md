@@ -266,6 +266,19 @@ for the routing that the partition will still get, and the TopMetal1
 obstruction keeps the top's own straps off the partition. The supply pins are
 the TopMetal1 straps, and the signal pins are the placed Metal3 and Metal4 pins.
 
+Each signal pin then gets the partition's own metal on its net, layer by layer
+(`ANTENNAPARTIALMETALAREA`), and each input the gate area that its net reaches
+inside (`ANTENNAGATEAREA`, from the kit's LEF), since OpenROAD's abstract
+carries no antenna values and sign-off's `antenna` check at the top noted the
+partition's inputs as not checked for want of them. No diffusion area is
+written for outputs, so the top counts a net from a partition pin as undriven
+at every layer. On r22c's top, `check_antennas` with such a LEF found no
+violation. A probe of the top from synthesis with such a LEF, at 4 threads (so
+not the routing of r21), gave global route 240 antenna violations where r21
+had 228, repaired by jumpers, and its routed database before the ECO stage
+still had 7 gates over 220 in the strict deck (worst 281.6), against 5 (worst
+417.6) in r21's: the strict antenna stage stays needed.
+
 The Liberty views are written with `write_timing_model`, one corner per session,
 because with several corners loaded the fast view takes the slow
 clock-to-output. The clock port gets no driving cell in that session, since the
