@@ -123,7 +123,6 @@ $(eval $(call openroad_stage,13_eco,13_detail_route,$(ECO_SCRIPTS)))
 # routed database of each hardened block (MASTER=PATH), through which gates
 # inside a block are traced to its pins.
 ANTENNA = $(BUILD)/antenna
-export ANTENNA_GATES = $(abspath $(ANTENNA))/gates.txt
 ANTENNA_BLOCK_FILES = $(foreach block,$(ANTENNA_BLOCKS),$(lastword $(subst =, ,$(block))))
 
 $(ANTENNA)/strict.drc: scripts/strict_antenna_deck.sh
@@ -131,34 +130,48 @@ $(ANTENNA)/strict.drc: scripts/strict_antenna_deck.sh
 	scripts/strict_antenna_deck.sh $@
 
 ifeq ($(STRICT_ANTENNA_ECO),1)
-FILL_INPUT = 13_antenna_eco
 
-$(ANTENNA)/routed.def: $(BUILD)/13_eco.odb
-	@mkdir -p $(@D) $(BUILD)/logs
-	echo 'read_db $(abspath $<); write_def $(abspath $@)' > $(ANTENNA)/write_def.tcl
-	$(OPENROAD) $(ANTENNA)/write_def.tcl > $(BUILD)/logs/13_antenna_def.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/logs/13_antenna_def.log; exit 1; }
+# One pass: stream the routed database, run the strict deck on it, place the
+# diodes (13_antenna$(1)) and repair on the extracted wires (13_antenna$(1)_eco).
+# Arguments: pass suffix, input stage, report folder.
+define antenna_pass
+$(3)/routed.def: $(BUILD)/$(2).odb
+	@mkdir -p $$(@D) $(BUILD)/logs
+	echo 'read_db $$(abspath $$<); write_def $$(abspath $$@)' > $(3)/write_def.tcl
+	$(OPENROAD) $(3)/write_def.tcl > $(BUILD)/logs/13_antenna$(1)_def.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/13_antenna$(1)_def.log; exit 1; }
 
-$(ANTENNA)/routed.gds: $(ANTENNA)/routed.def $(SCRIPTS)/stream.py $(STREAM_GDS)
+$(3)/routed.gds: $(3)/routed.def $(SCRIPTS)/stream.py $(STREAM_GDS)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r $(SCRIPTS)/stream.py \
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd def_file=$< -rd lef_files="$(LEF_FILES)" -rd gds_files="$(STREAM_GDS)" \
-	  -rd top=$(DESIGN_NAME) -rd out=$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  > $(BUILD)/logs/13_antenna_gds.log 2>&1 || { tail -n 30 $(BUILD)/logs/13_antenna_gds.log; exit 1; }
+	  -rd def_file=$$< -rd lef_files="$(LEF_FILES)" -rd gds_files="$(STREAM_GDS)" \
+	  -rd top=$(DESIGN_NAME) -rd out=$$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/logs/13_antenna$(1)_gds.log 2>&1 || { tail -n 30 $(BUILD)/logs/13_antenna$(1)_gds.log; exit 1; }
 
-$(ANTENNA)/routed.lyrdb: $(ANTENNA)/routed.gds $(ANTENNA)/strict.drc
-	@echo "== $(LEVEL) strict antenna deck"
-	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=$(DESIGN_NAME) \
-	  -rd report=$(abspath $@) -rd threads=$(NUM_CORES) > $(BUILD)/logs/13_antenna_deck.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/logs/13_antenna_deck.log; rm -f $@; exit 1; }
+$(3)/routed.lyrdb: $(3)/routed.gds $(ANTENNA)/strict.drc
+	@echo "== $(LEVEL) strict antenna deck$(1)"
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$$(abspath $$<) -rd topcell=$(DESIGN_NAME) \
+	  -rd report=$$(abspath $$@) -rd threads=$(NUM_CORES) > $(BUILD)/logs/13_antenna$(1)_deck.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/13_antenna$(1)_deck.log; rm -f $$@; exit 1; }
 
-$(ANTENNA)/gates.txt: $(ANTENNA)/routed.lyrdb scripts/strict_antenna.py
-	python3 scripts/strict_antenna.py $< --top $(DESIGN_NAME) --gates $@ > $(ANTENNA)/gates.log 2>&1 \
-	  || { cat $(ANTENNA)/gates.log; exit 1; }
-	@tail -n 1 $(ANTENNA)/gates.log
+$(3)/gates.txt: $(3)/routed.lyrdb scripts/strict_antenna.py
+	python3 scripts/strict_antenna.py $$< --top $(DESIGN_NAME) --gates $$@ > $(3)/gates.log 2>&1 \
+	  || { cat $(3)/gates.log; exit 1; }
+	@tail -n 1 $(3)/gates.log
 
-$(eval $(call settings_stamp,13_antenna,ANTENNA_CELL ANTENNA_ROUNDS ANTENNA_BLOCKS MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
-$(eval $(call openroad_stage,13_antenna,13_eco,$(SCRIPTS)/antenna_eco.tcl $(ANTENNA)/gates.txt $(ANTENNA_BLOCK_FILES)))
+$(BUILD)/13_antenna$(1).odb: export ANTENNA_GATES = $(abspath $(3))/gates.txt
+$$(eval $$(call settings_stamp,13_antenna$(1),ANTENNA_CELL ANTENNA_ROUNDS ANTENNA_BLOCKS MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$$(eval $$(call openroad_stage,13_antenna$(1),$(2),$(SCRIPTS)/antenna_eco.tcl $(3)/gates.txt $(ANTENNA_BLOCK_FILES)))
+
+$$(eval $$(call settings_stamp,13_antenna$(1)_eco,$(ECO_SETTINGS) ANTENNA_ECO_ROUNDS))
+$(BUILD)/13_antenna$(1)_eco.odb: $(BUILD)/13_antenna$(1).odb $(ECO_SCRIPTS) $(SCRIPTS)/open.tcl $(SDC_FILE) $(BUILD)/settings/13_antenna$(1)_eco
+	@echo "== $(LEVEL) 13_antenna$(1)_eco"
+	IN_DB=$$(abspath $$<) OUT_DB=$$(abspath $$@) STAGE=13_antenna$(1)_eco CLOCK_TREE_BUILT=1 \
+	  ECO_ROUNDS=$(ANTENNA_ECO_ROUNDS) ECO_TRIM_ROUNDS=0 ECO_SKEW_ROUNDS=0 \
+	  /usr/bin/time -f '13_antenna$(1)_eco: %e s, %M kB' $(OPENROAD) $(SCRIPTS)/eco.tcl \
+	  > $(BUILD)/logs/13_antenna$(1)_eco.log 2>&1 || { tail -n 30 $(BUILD)/logs/13_antenna$(1)_eco.log; exit 1; }
+	@tail -n 1 $(BUILD)/logs/13_antenna$(1)_eco.log
+endef
 
 # The moved cells and rerouted nets shift a few paths (r22a: one scan hold at
 # fast from +0.048 to -0.042 ns), so up to ANTENNA_ECO_ROUNDS more ECO rounds
@@ -166,14 +179,17 @@ $(eval $(call openroad_stage,13_antenna,13_eco,$(SCRIPTS)/antenna_eco.tcl $(ANTE
 # own antenna diodes can load a net past its limit after its repair (r22b:
 # 306.2 fF against 300 fF at a repeater with five diodes), which the next
 # round repairs. No clock trims or useful skew are added in them.
-$(eval $(call settings_stamp,13_antenna_eco,$(ECO_SETTINGS) ANTENNA_ECO_ROUNDS))
-$(BUILD)/13_antenna_eco.odb: $(BUILD)/13_antenna.odb $(ECO_SCRIPTS) $(SCRIPTS)/open.tcl $(SDC_FILE) $(BUILD)/settings/13_antenna_eco
-	@echo "== $(LEVEL) 13_antenna_eco"
-	IN_DB=$(abspath $<) OUT_DB=$(abspath $@) STAGE=13_antenna_eco CLOCK_TREE_BUILT=1 \
-	  ECO_ROUNDS=$(ANTENNA_ECO_ROUNDS) ECO_TRIM_ROUNDS=0 ECO_SKEW_ROUNDS=0 \
-	  /usr/bin/time -f '13_antenna_eco: %e s, %M kB' $(OPENROAD) $(SCRIPTS)/eco.tcl \
-	  > $(BUILD)/logs/13_antenna_eco.log 2>&1 || { tail -n 30 $(BUILD)/logs/13_antenna_eco.log; exit 1; }
-	@tail -n 1 $(BUILD)/logs/13_antenna_eco.log
+#
+# Those rounds reroute nets too, and can make a new strict-deck violation
+# (r24: u_part3/cfg_wdata[25] at 257.7 after the first pass), so the whole
+# pass repeats on its own result ANTENNA_PASSES times. A pass whose deck
+# flags nothing leaves the database as it is.
+ANTENNA_PASSES ?= 1
+ANTENNA_LATER = $(wordlist 2,$(ANTENNA_PASSES),1 2 3 4)
+TREE_STAGES += $(patsubst %,13_antenna_%,$(ANTENNA_LATER))
+$(eval $(call antenna_pass,,13_eco,$(ANTENNA)))
+$(foreach pass,$(ANTENNA_LATER),$(eval $(call antenna_pass,_$(pass),$(word $(pass),- 13_antenna_eco 13_antenna_2_eco 13_antenna_3_eco),$(ANTENNA)_$(pass))))
+FILL_INPUT = 13_antenna$(patsubst %,_%,$(lastword $(ANTENNA_LATER)))_eco
 else
 FILL_INPUT = 13_eco
 endif
