@@ -180,10 +180,11 @@ endef
 # 306.2 fF against 300 fF at a repeater with five diodes), which the next
 # round repairs. No clock trims or useful skew are added in them.
 #
-# Those rounds reroute nets too, and can make a new strict-deck violation
-# (r24: u_part3/cfg_wdata[25] at 257.7 after the first pass), so the whole
-# pass repeats on its own result ANTENNA_PASSES times. A pass whose deck
-# flags nothing leaves the database as it is.
+# A pass routes nets again, around its diodes and in its ECO rounds, and can
+# make a new strict-deck violation (r24a: u_part3/cfg_wdata[25] at 257.7 in
+# the final layout, not flagged before the pass), so the whole pass repeats on
+# its own result up to ANTENNA_PASSES times. A pass whose deck flags nothing
+# leaves the database as it is.
 ANTENNA_PASSES ?= 1
 ANTENNA_LATER = $(wordlist 2,$(ANTENNA_PASSES),1 2 3 4)
 TREE_STAGES += $(patsubst %,13_antenna_%,$(ANTENNA_LATER))

@@ -146,7 +146,7 @@ export ANTENNA_BLOCKS        = zsd_part=$(REPO_ROOT)/build/zsd_part/final.odb
 # ECO rounds on the extracted wires after that stage (13_antenna_eco)
 export ANTENNA_ECO_ROUNDS    = 3
 # The deck, the diodes and the ECO rounds once more on the result, since
-# the rounds reroute nets (r24: one new gate at 257.7 after the first pass)
+# the first pass routes nets again (r24a: one new gate at 257.7)
 export ANTENNA_PASSES        = 2
 export ANTENNA_GUARD_MASTERS = zsd_part
 
