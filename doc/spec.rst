@@ -815,9 +815,10 @@ Layers and power
   checks this rule only as a recommended rule, so the project measures it itself.
 - Antennas: every gate, inside a partition too, meets the kit's cumulative ratio
   (200 for metal) counting only the diffusion that the metals up to the layer
-  judged already join to it. The kit's deck and sign-off count a diode that only
-  a higher metal joins, and the partition's abstract carries no antenna values,
-  so the project runs a stricter copy of the kit's deck on each level's GDS
+  judged already join to it. The partition's abstract carries the gate area
+  behind each input and its own metal on each pin, so that the top's router and
+  sign-off see those gates. The kit's deck counts a diode that only a higher
+  metal joins, so the project runs a stricter copy of it on each level's GDS
   (``make strict-antenna``). A gate up to 1.1 times the limit may stand and is
   listed; one above it fails.
 

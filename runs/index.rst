@@ -349,3 +349,13 @@ and detailed routing.
      - 0
      - 216,135
      - `r22_strict_antennas.rst <r22_strict_antennas.rst>`_
+   * - r24a
+     - both
+     - ``make signoff`` in a fresh clone with antenna values in the partition's abstract: partition SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass, ``antenna`` with the partition's inputs checked), own check ``strict-antenna`` fails on one gate at 257.7
+     - +0.163
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 215,211
+     - `r24_abstract_antennas.rst <r24_abstract_antennas.rst>`_

@@ -1,0 +1,76 @@
+r24: antenna values in the partition's abstract
+===============================================
+
+Sign-off's ``antenna`` check passed on r23's top with the note ``not checked,
+for want of ANTENNAGATEAREA in the LEF: the inputs of zsd_part``. OpenROAD's
+abstract of the partition carries no antenna values, so neither that check nor
+the router's own antenna repair at the top saw a gate behind a partition pin.
+``flow/scripts/abstract.tcl`` now writes them into the partition's LEF:
+
+- each input gets ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, the gate
+  area that its net reaches inside the partition, from the kit's cell LEF;
+- each signal pin gets ``ANTENNAPARTIALMETALAREA`` for every layer on which
+  the partition's own net has metal;
+- no diffusion area is written for outputs, so the top counts a net from a
+  partition output as undriven at every layer.
+
+The r24 partition LEF carries 205 gate areas and 828 partial metal areas.
+
+r24a
+----
+
+``make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=3`` in a fresh clone of
+33fd0bc with the abstract change merged (8b76da1) ended
+after 238 minutes. The partition was not changed (its final netlist is
+identical to r23's) and signed off again (SIGNOFF PASS, 28 checks).
+
+At the top, global routing found 240 antenna violations where r23 had 228, and
+the router's rounds repaired them with 66 diodes (r23: 65). Before the antenna
+stage the strict deck flagged far fewer gates than in r23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strict deck before ``13_antenna``
+     - r23
+     - r24a
+   * - gates flagged
+     - 32
+     - 18
+   * - nets over 220 against 200
+     - 9
+     - 4
+   * - worst ratio
+     - 422.9 (``u_part3/rd_addr[0]``)
+     - 245.8 (``u_part3/rd_addr[3]``)
+   * - diodes placed by ``13_antenna``
+     - 14
+     - 10
+   * - cells moved, nets routed again
+     - 399, 403
+     - 222, 291
+
+The remaining cases are the same kind as r21's: ``u_part3``'s inputs along its
+lower edge and hold buffers fed by partition outputs, whose diodes the router
+places where the full strip under ``u_part3`` has room.
+
+The top's ``signoff run`` ended in SIGNOFF OPEN: 29 checks passed, with
+``electrical`` open on its ``tool:`` row alone, and ``record`` passed against
+r22c's figures. ``antenna`` now checks the partition's inputs and passed with
+no note (``0 nets break an antenna rule``).
+
+``make own-checks`` failed on ``strict-antenna``, the other 18 checks passed.
+The strict deck on the top's final GDS flagged one input of ``u_part3``
+that it had not flagged before the antenna stage:
+
+::
+
+   ANTENNA ERROR: gate at (5091.56, 268.34): ratio 257.7 against 200 (first flagged by Ant.b_Metal4)
+   ANTENNA NOTE: gate at (5060.85, 224.03): ratio 207.6 against 200 (first flagged by Ant.b_Metal4), within 1.1 times the limit
+   ANTENNA FAIL: 4 gates flagged, 2 over 1.1 times their limit, 2 within it
+
+The gate at (5091.56, 268.34) is ``u_part3/cfg_wdata[25]`` (230.2 in r21). Its
+net was routed again after the deck had run, by ``13_antenna`` around its
+diodes or by the ECO rounds after it, and the router's own check, which now
+sees the gate, passed it. The pass of deck, diodes and ECO rounds therefore
+repeats on its own result (``ANTENNA_PASSES = 2``, dc6a240).

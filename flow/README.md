@@ -204,10 +204,11 @@ leftover nets stayed to sign-off that way.
 
 ### Strict antennas (`13_antenna`, top)
 
-Neither OpenROAD's `check_antennas` nor sign-off's `antenna` sees the gates
-behind a partition's pins, because the partition's abstract has no antenna
-values, and the kit's antenna deck counts a driver or diode that only a
-higher metal joins to a gate. A stricter run-time copy of the kit's deck
+Until r24 neither OpenROAD's `check_antennas` nor sign-off's `antenna` saw
+the gates behind a partition's pins, because the partition's abstract had no
+antenna values. It has them now, yet in r24a both checks passed gates that
+the stricter deck below flags, and the kit's own deck counts a driver or diode
+that only a higher metal joins to a gate. A stricter run-time copy of the kit's deck
 (`scripts/strict_antenna_deck.sh`) counts diffusion only where the metals up
 to the layer being judged join it. On r21's top GDS it flagged 16 gates on 12
 nets, 9 of them over 220 against the limit of 200 (the worst 422.9 at
@@ -236,7 +237,12 @@ went from 2 nets to 11, 1 and 0. The moved cells cost one scan hold at fast
 `13_antenna_eco` runs up to `ANTENNA_ECO_ROUNDS` (3) rounds of the ECO script
 on the extracted wires, without clock trims or useful skew: in r22c the first
 repaired the hold, the second a load of 306.2 fF that the first round's own
-diodes had made, and the third found nothing. The partition passed the
+diodes had made, and the third found nothing. A pass routes nets again, so it
+can leave a new violation: in r24a the final GDS had `u_part3/cfg_wdata[25]`
+at 257.7, which the deck had not flagged before the pass. The whole pass (deck,
+`13_antenna`, `13_antenna_eco`) therefore repeats on its own result,
+`ANTENNA_PASSES` (2) times in all, as `13_antenna_2` and `13_antenna_2_eco`
+with their deck in `build/zsd_top/antenna_2/`. The partition passed the
 strict deck in r21 with no gate flagged, so it runs no such stage; the own
 check `make strict-antenna` runs the deck on both levels' final GDS and fails
 on any gate over 1.1 times the limit, and lists those between.
@@ -273,11 +279,11 @@ carries no antenna values and sign-off's `antenna` check at the top noted the
 partition's inputs as not checked for want of them. No diffusion area is
 written for outputs, so the top counts a net from a partition pin as undriven
 at every layer. On r22c's top, `check_antennas` with such a LEF found no
-violation. A probe of the top from synthesis with such a LEF, at 4 threads (so
-not the routing of r21), gave global route 240 antenna violations where r21
-had 228, repaired by jumpers, and its routed database before the ECO stage
-still had 7 gates over 220 in the strict deck (worst 281.6), against 5 (worst
-417.6) in r21's: the strict antenna stage stays needed.
+violation. In r24a, the first top built with such a LEF, global routing found
+240 antenna violations where r23 had 228, and sign-off's `antenna` checked the
+partition's inputs and passed with no note. The strict deck before
+`13_antenna` still flagged 18 gates, 4 nets over 220 (worst 245.8, against
+422.9 in r23), so the strict antenna stage stays.
 
 The Liberty views are written with `write_timing_model`, one corner per session,
 because with several corners loaded the fast view takes the slow
