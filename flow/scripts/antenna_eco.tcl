@@ -311,6 +311,7 @@ set diodes {}
 set touched [dict create]
 set moved_total 0
 set count 0
+set serial 0
 dict for {key target} $targets {
   lassign $target net tx ty what
   set tx [expr {[$core xMin] + round(double($tx - [$core xMin]) / $site_width) * $site_width}]
@@ -348,7 +349,12 @@ dict for {key target} $targets {
     }
     lappend updated $cell
   }
-  set diode [odb::dbInst_create $block $diode_master strict_antenna_$count]
+  # A later pass finds the earlier passes' diodes in the database.
+  while {[$block findInst strict_antenna_$serial] ne "NULL"} {
+    incr serial
+  }
+  set diode [odb::dbInst_create $block $diode_master strict_antenna_$serial]
+  incr serial
   $diode setOrient [row_orient $y]
   $diode setLocation $tx $y
   $diode setPlacementStatus PLACED
