@@ -74,3 +74,18 @@ net was routed again after the deck had run, by ``13_antenna`` around its
 diodes or by the ECO rounds after it, and the router's own check, which now
 sees the gate, passed it. The pass of deck, diodes and ECO rounds therefore
 repeats on its own result (``ANTENNA_PASSES = 2``, dc6a240).
+
+r24b
+----
+
+r24b continues r24a in its checkout with the flow of f4fa6ce. Its first try
+stopped at once in ``13_antenna_2``: the second pass named its first diode
+``strict_antenna_0``, which the first pass had taken, and
+``odb::dbInst_create`` returned nothing. The stage now skips the names that
+are taken (f4fa6ce). That change leaves the first pass's names, and so its
+result, as they were, so r24a's ``13_antenna`` and ``13_antenna_eco``
+databases and the second deck's report were kept (their dates were set
+forward by hand, so that ``make`` did not run them again). The second deck
+flagged the same 4 gates as ``strict-antenna`` had, and ``13_antenna_2``
+placed 2 diodes, for ``u_part3/cfg_wdata[25]`` (257.7) and ``hold10057/A``
+(207.6).

@@ -45,6 +45,21 @@ the partition signed off (SIGNOFF PASS, 28 checks, r21's netlist), the top's
 final netlist is identical to r22c's, its sign-off ended in SIGNOFF OPEN with
 the same 29 checks passing and the same figures, `record` among them, and
 `own-checks: all 19 passed`.
+
+Since r24 the partition's abstract LEF carries antenna values (the gate area
+behind each input, its own metal on each pin), so that sign-off's `antenna`
+and the top's router see the gates behind the partition pins. r24a, `make -j2
+signoff` in a fresh clone with that change (238 minutes), signed off the
+partition again (same netlist) and ended the top's sign-off in SIGNOFF OPEN
+with the same 29 checks passing, `antenna` now without its note; the strict
+deck before the antenna stage flagged 4 nets over 220 (worst 245.8) instead of
+9 (worst 422.9). But its final GDS failed `strict-antenna` on one partition
+input, `u_part3/cfg_wdata[25]` at 257.7, which the deck had not flagged before
+the antenna stage ([runs/r24_abstract_antennas.rst](runs/r24_abstract_antennas.rst)).
+The flow on main therefore runs the antenna pass twice (`ANTENNA_PASSES = 2`,
+dc6a240, f4fa6ce). r24b, its second pass on r24a's database, has not finished
+at this commit, so the adopted layout and the figures below stay r22c's and
+r23's, built with the flow of 7d68d31.
 The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
 checks only) names its reason, r13's gate-level stop. The run records are in
 [runs/](runs/index.rst), and the figures name the record they come from.
@@ -74,7 +89,8 @@ Closed:
 - Specification, interface note, design review table, reference model and
   testbench (all tests passing on the RTL and on both netlists of each level),
   mutation and coverage bars, coverage in CI. `.ci/run` passed in a fresh clone
-  of 7d68d31 (the flow of r22c) with an empty HOME (11 passed, 0 failed).
+  of c90a5f1 with an empty HOME (11 passed, 0 failed, 20 minutes at
+  `NUM_CORES=4`), as it had at 7d68d31, the flow of r22c.
 - Both levels placed, routed and streamed to GDS with scan chains and clock
   trees, an ECO stage on the extracted routed database, and hand-off views
   (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
@@ -137,11 +153,12 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   whole check, another electrical miss would also show as OPEN, so each run's
   electrical items are read in its record (r15a had two slew misses there, r19
   and r22b one capacitance miss each; r15b, r16b, r20b, r21 and r22c none).
-- Sign-off's `antenna` check notes that it does not check the partition's
-  inputs, for want of `ANTENNAGATEAREA` in the partition's LEF. The strict deck
-  (`make strict-antenna`) stands in for it; writing the gate areas of each
-  partition input, and the partition's own metal on each pin, into the abstract
-  LEF would let sign-off and the router's own antenna repair see those gates.
+- The flow on main (annotated partition abstract, two antenna passes) has not
+  yet built a top that passes every check: r24a failed `strict-antenna` on one
+  gate (257.7 against 200) and r24b is unfinished. In the adopted r22c and r23,
+  sign-off's `antenna` notes that it does not check the partition's inputs,
+  for want of `ANTENNAGATEAREA` in the partition's LEF, and the strict deck
+  (`make strict-antenna`) stands in for it; r24a's sign-off checked them.
 - The flow's final report counts antenna diodes as fanout: r20b's and r21's
   read one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8
   diodes on one net). Sign-off counts diodes as capacitance and not as fanout.
