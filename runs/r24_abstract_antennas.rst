@@ -89,3 +89,13 @@ forward by hand, so that ``make`` did not run them again). The second deck
 flagged the same 4 gates as ``strict-antenna`` had, and ``13_antenna_2``
 placed 2 diodes, for ``u_part3/cfg_wdata[25]`` (257.7) and ``hold10057/A``
 (207.6).
+
+The router took much longer around those diodes than in the first pass. Each
+needed its three sites in the full strip under ``u_part3`` (32 and 41 cells
+moved by 1.44 um), and the detailed route after them went from 1,231
+violations to 105, 70 and then 0 only after a third iteration of about 20
+minutes. The router's own antenna check then found 3 nets, and its repair (8
+diodes) began a second detailed route that stood at 46 violations after three
+iterations, 40 minutes into the stage. The stage was still running at the time
+of this record; ``13_antenna_2_eco``, the final views, sign-off and the own
+checks have not run on r24b.
