@@ -359,3 +359,13 @@ and detailed routing.
      - 0
      - 215,211
      - `r24_abstract_antennas.rst <r24_abstract_antennas.rst>`_
+   * - r24b
+     - both
+     - second antenna pass on r24a's database: partition SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass, ``electrical`` open on its ``tool:`` row, ``antenna`` with the partition's inputs checked), all 19 own checks pass, strict deck clean
+     - +0.166
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 215,304
+     - `r24_abstract_antennas.rst <r24_abstract_antennas.rst>`_

@@ -92,10 +92,82 @@ placed 2 diodes, for ``u_part3/cfg_wdata[25]`` (257.7) and ``hold10057/A``
 
 The router took much longer around those diodes than in the first pass. Each
 needed its three sites in the full strip under ``u_part3`` (32 and 41 cells
-moved by 1.44 um), and the detailed route after them went from 1,231
+moved by 1.44 um), and the first detailed route after them went from 1,231
 violations to 105, 70 and then 0 only after a third iteration of about 20
-minutes. The router's own antenna check then found 3 nets, and its repair (8
-diodes) began a second detailed route that stood at 46 violations after three
-iterations, 40 minutes into the stage. The stage was still running at the time
-of this record; ``13_antenna_2_eco``, the final views, sign-off and the own
-checks have not run on r24b.
+minutes. The router's own antenna rounds then found 3 nets, 2, 2 and 0, and
+placed 8, 4 and 3 diodes (the stage moved 73 cells and routed 92 nets again
+in all), and the stage took 58 minutes against
+14 for the first pass. ``13_antenna_2_eco`` found no miss in its first round
+(setup +0.164 ns, hold +0.051 ns at fast) and stopped.
+
+r24b sign-off and own checks
+----------------------------
+
+The same ``make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=4`` then ran the
+rest (90 minutes from the restart):
+
+- ``zsd_part``: SIGNOFF PASS, 28 checks.
+- ``zsd_top``: SIGNOFF OPEN, 29 checks passed, ``electrical`` open on its
+  ``tool:`` row alone, ``record`` passed. ``antenna``: ``0 nets break an
+  antenna rule``, with no note, so the partition's inputs were checked.
+- ``own-checks: all 19 passed``. The strict deck flagged no gate at either
+  level (``ANTENNA PASS: 0 gates flagged`` for ``zsd_part`` and ``zsd_top``).
+- Hand-off views built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - r23
+     - r24a
+     - r24b
+   * - sign-off setup, worst (ns)
+     - +0.270
+     - +0.163
+     - +0.166
+   * - sign-off setup, registers (ns)
+     - +0.270
+     - +0.266
+     - +0.268
+   * - sign-off hold (ns)
+     - +0.047
+     - +0.052
+     - +0.050
+   * - flat setup, hold (ns)
+     - +0.173, +0.037
+     - +0.133, +0.037
+     - +0.135, +0.037
+   * - flat port window, shift window at slow (ns)
+     - 0.966, 0.995
+     - 0.926, 0.978
+     - 0.929, 0.987
+   * - cell area (um2)
+     - 216,135
+     - 215,211
+     - 215,304
+   * - wire length (m), vias
+     - 2.4307, 93,416
+     - 2.4312, 93,735
+     - 2.4281, 93,385
+   * - power (mW)
+     - 115.88
+     - 115.53
+     - 115.52
+   * - strict deck on the final GDS
+     - clean
+     - 2 gates over 220
+     - clean
+   * - sign-off ``antenna`` on partition inputs
+     - not checked (note)
+     - checked, passes
+     - checked, passes
+
+The worst setup figure since r24a is the output path from ``u_part0/scan_out[0]``
+to the top port ``scan_out[0]`` in ``func`` (+0.166 ns); the worst register path (``u_ptr_band0.q[3]`` to
+``u_packer.rel_ptr[13]``) is at +0.268 ns, as in r23. The figures were then
+written with ``--record`` (size, placement, routing, power, slack, bench,
+exceptions, sdc, constrained and record).
+
+r24b's layout is adopted. It was not made in one piece: r24a's first-pass
+databases were kept across the naming fix, as described above. A fresh-clone
+``make signoff`` of the flow at f4fa6ce or later has not yet been run.

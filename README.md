@@ -17,14 +17,14 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The partition's figures come from r15 and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)),
-the top's from r22c and r23 ([runs/r22_strict_antennas.rst](runs/r22_strict_antennas.rst)),
-with r19 to r21 before it ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
+the top's from r24b ([runs/r24_abstract_antennas.rst](runs/r24_abstract_antennas.rst)),
+with r22c and r23 ([runs/r22_strict_antennas.rst](runs/r22_strict_antennas.rst)) and r19 to r21 before it ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
 The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
 PASS with 28 checks, in r15, r16, r18, r19 and r21 (fresh clones from r16 on,
 each with the same netlist).
 
 The top has a stepped band strip, clock trims and, since r22, an antenna ECO
-stage. Its adopted layout is r22c's, built from r21's routed ECO database in
+stage. Before r24 its adopted layout was r22c's, built from r21's routed ECO database in
 r21's checkout with the flow of 7d68d31: r21 was `make signoff` in one piece in a fresh
 clone of f794c8a (177 minutes). A stricter copy of the kit's antenna deck
 found 9 nets of r21's top over 220 against the limit of 200 (worst 422.9), at
@@ -56,33 +56,37 @@ deck before the antenna stage flagged 4 nets over 220 (worst 245.8) instead of
 9 (worst 422.9). But its final GDS failed `strict-antenna` on one partition
 input, `u_part3/cfg_wdata[25]` at 257.7, which the deck had not flagged before
 the antenna stage ([runs/r24_abstract_antennas.rst](runs/r24_abstract_antennas.rst)).
-The flow on main therefore runs the antenna pass twice (`ANTENNA_PASSES = 2`,
-dc6a240, f4fa6ce). r24b, its second pass on r24a's database, has not finished
-at this commit, so the adopted layout and the figures below stay r22c's and
-r23's, built with the flow of 7d68d31.
+The flow therefore runs the antenna pass twice (`ANTENNA_PASSES = 2`, dc6a240,
+f4fa6ce). r24b, that second pass on r24a's database in r24a's checkout with
+the flow of f4fa6ce, is the adopted layout: the partition signed off, the
+top's sign-off ended in SIGNOFF OPEN with 29 checks passing (`antenna` with
+the partition's inputs checked, `record` among them) and `electrical` open on
+its `tool:` row alone, `own-checks: all 19 passed` with the strict deck clean
+at both levels, and the hand-off views were built. It was not built in one
+piece, and a fresh-clone `make signoff` of this flow is still to run.
 The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
 checks only) names its reason, r13's gate-level stop. The run records are in
 [runs/](runs/index.rst), and the figures name the record they come from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.270 ns | r15, r22c, r23 |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.047 ns, `shift` included | r15, r22c, r23 |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.166 ns (registers +0.268 ns) | r15, r24b |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.050 ns, `shift` included | r15, r24b |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r21, r22c |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r21, r22c, r24b |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
 | Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r15 |
 | Utilization | 52% partition, 50% top | partition 52.1% (r03); top 49.1% at placement | r03, r19, r21, r22c |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r21, r22c |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r21, r22c |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r21, r22c |
-| DRC, LVS | clean | clean at both levels | r21, r22c |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r21, r22c |
-| Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | no gate flagged at either level (r21's top: 9 nets over 220, worst 422.9) | `make strict-antenna`, r22c |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r21, r22c |
-| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.173 ns and hold +0.037 ns in every mode; port window 0.966 ns, shift window 0.995 ns at slow | `make flat-timing`, r22c |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN: 29 checks pass, `record` among them, `electrical` open on its `tool:` row only | r22c, r23 |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r21, r22c, r24b |
+| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r21, r22c, r24b |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r21, r22c, r24b |
+| DRC, LVS | clean | clean at both levels | r21, r22c, r24b |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r21, r22c, r24b |
+| Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | no gate flagged at either level (r21's top: 9 nets over 220, worst 422.9; r24a's: 1 at 257.7); sign-off's `antenna` checks the partition inputs | `make strict-antenna`, r24b |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r21, r22c, r24b |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.135 ns and hold +0.037 ns in every mode; port window 0.929 ns, shift window 0.987 ns at slow | `make flat-timing`, r24b |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN: 29 checks pass, `record` among them, `electrical` open on its `tool:` row only | r22c, r23, r24b |
 
 Closed:
 
@@ -152,13 +156,12 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   `make port-buffers` stands in for it. Because the pending row covers the
   whole check, another electrical miss would also show as OPEN, so each run's
   electrical items are read in its record (r15a had two slew misses there, r19
-  and r22b one capacitance miss each; r15b, r16b, r20b, r21 and r22c none).
-- The flow on main (annotated partition abstract, two antenna passes) has not
-  yet built a top that passes every check: r24a failed `strict-antenna` on one
-  gate (257.7 against 200) and r24b is unfinished. In the adopted r22c and r23,
-  sign-off's `antenna` notes that it does not check the partition's inputs,
-  for want of `ANTENNAGATEAREA` in the partition's LEF, and the strict deck
-  (`make strict-antenna`) stands in for it; r24a's sign-off checked them.
+  and r22b one capacitance miss each; r15b, r16b, r20b, r21, r22c, r24a and r24b none).
+- r24b, the adopted layout, is a continuation of r24a in its checkout. The
+  flow at f4fa6ce (annotated partition abstract, two antenna passes) has not
+  yet run `make signoff` in one piece from a fresh clone. Its second antenna
+  stage took 58 minutes, most of it in detailed routes around diodes in the
+  full strip under `u_part3`.
 - The flow's final report counts antenna diodes as fanout: r20b's and r21's
   read one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8
   diodes on one net). Sign-off counts diodes as capacitance and not as fanout.
