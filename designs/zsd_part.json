@@ -50,6 +50,7 @@
       "+test=reset_traffic",
       "+test=reset_bridge",
       "+test=bist",
+      "+test=bist_fault +sram_fault",
       "+test=spacing"
     ]
   },

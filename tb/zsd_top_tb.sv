@@ -1469,7 +1469,8 @@ module zsd_top_tb;
 
   // With ACQ_ENABLE set during the test, the first cycle of trig_ready marks the
   // end of the test to the cycle, so cycles is taken from it and not from polling.
-  task automatic run_memory_test(input bit enable_during_test, input bit restart, output real cycles);
+  task automatic run_memory_test(input bit enable_during_test, input bit restart,
+                                 input logic [9:0] expected_fail, output real cycles);
     logic [31:0] status;
     logic [31:0] final_status;
     int unsigned start_id;
@@ -1509,7 +1510,7 @@ module zsd_top_tb;
       if (result_end[id % 1024] - started > BIST_LIMIT * core_period)
         fail("memory test not done within 20,000 core cycles");
     end
-    final_status = restart ? 32'h6 : 32'h2;
+    final_status = {6'd0, expected_fail, 13'd0, restart, 2'b10};
     if (status !== final_status)
       fail($sformatf("BIST_STATUS reads %08h at the end of the test, expected %08h", status, final_status));
     if (enable_during_test) begin
@@ -1553,7 +1554,7 @@ module zsd_top_tb;
     check_idle_status();
 
     // ACCEPTED START
-    run_memory_test(1'b1, 1'b0, first_cycles);
+    run_memory_test(1'b1, 1'b0, 10'd0, first_cycles);
 
     // REFUSED WITH ACQ_ENABLE SET
     reg_write(BIST_CONTROL, 32'd1);
@@ -1561,19 +1562,33 @@ module zsd_top_tb;
 
     // SECOND START WHILE BUSY
     set_acquisition(1'b0);
-    run_memory_test(1'b1, 1'b1, cycles);
+    run_memory_test(1'b1, 1'b1, 10'd0, cycles);
     if (cycles < first_cycles - BIST_SLIP || cycles > first_cycles + BIST_SLIP)
       fail($sformatf("memory test ended %0.1f core cycles after its start, %0.1f without the second start",
                      cycles, first_cycles));
 
     // THIRD START AND TRAFFIC
     set_acquisition(1'b0);
-    run_memory_test(1'b0, 1'b0, cycles);
+    run_memory_test(1'b0, 1'b0, 10'd0, cycles);
     set_acquisition(1'b1);
     offer(0, 64, 40, 0, 40);
     wait_accepted(20000);
     wait_drained(40000);
     check_idle_status();
+  endtask
+
+  // MEMORY FAULTS
+  // With +sram_fault the RAM models force bit 1 on BIST writes, low in the first
+  // test and high in the second, so that each background must find a fault on its
+  // own. The third test sees good memories and shows that a start clears FAIL.
+  // FAIL = 0 after the first test means that the faulty models were not compiled in.
+  task automatic run_bist_fault();
+    real cycles;
+
+    start_up();
+    run_memory_test(1'b0, 1'b0, 10'h3FF, cycles);
+    run_memory_test(1'b0, 1'b0, 10'h3FF, cycles);
+    run_memory_test(1'b0, 1'b0, 10'h000, cycles);
   endtask
 
   // MINIMUM TRIGGER SPACING
@@ -1657,6 +1672,7 @@ module zsd_top_tb;
       "reset_traffic": run_reset_traffic();
       "reset_bridge":  run_reset_bridge();
       "bist":          run_bist();
+      "bist_fault":    run_bist_fault();
       "spacing":       run_spacing();
       default:         fail("unknown test name");
     endcase
