@@ -74,9 +74,11 @@ specification.
      - medium
      - Each memory is tested over its own range, with two engines at the top
        (Memory test).
-     - ``+test=bist`` in RTL simulation, and on the partition's synthesized and
-       routed netlists in sign-off gate-level simulation (r05), with all 10
-       memories passing. The top's netlists are not simulated yet.
+     - ``+test=bist`` in RTL simulation, and on the synthesized and routed
+       netlists in sign-off gate-level simulation (partition since r05, top since
+       r12), with all 10 memories passing. ``+test=bist_fault`` gives every
+       memory a fault that only one background shows and expects each engine to
+       report it.
    * - R7
      - At W = 8 an event takes 4 cycles. With a trigger every 3 cycles and no
        ready on the beats, a train of 12 triggers leaves a partition 3 events
@@ -165,7 +167,7 @@ specification.
        typical and fast corners in the top's sign-off run.
 
 The covering tests are runs of the top-level testbench, named by their ``+test``
-plusarg. All eleven runs pass on the RTL. S4 is covered only in part: a start that
+plusarg. All twelve runs pass on the RTL. S4 is covered only in part: a start that
 is refused because data is held in the buffers is tested, but a start while an
 accepted trigger's beats are still due cannot be made from the bus, because a
 bridge write takes longer than the front end's latest beat. S5 has been closed on the routed top since r12, and R10 since r22c

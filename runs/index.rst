@@ -369,3 +369,13 @@ and detailed routing.
      - 0
      - 215,304
      - `r24_abstract_antennas.rst <r24_abstract_antennas.rst>`_
+   * - r26
+     - both
+     - mutation check with faulty RAM models (on r24b's netlists)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r26_memory_faults.rst <r26_memory_faults.rst>`_

@@ -54,5 +54,6 @@ bench:
 - ``reg_bridge.v:183`` (``cfg_`` fields reloaded on top-register accesses): a
   partition reads them only with ``cfg_valid``.
 
-A fault-injecting memory model would catch the three engine survivors. It is not
-written yet.
+A fault-injecting memory model would catch the three engine survivors. r26 added
+one (`r26_memory_faults.rst <r26_memory_faults.rst>`_), and the run
+``+test=bist_fault`` now catches them.

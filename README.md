@@ -80,7 +80,7 @@ checks only) names its reason, r13's gate-level stop. The run records are in
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
 | Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r21, r22c, r24b |
 | Coverage | 90% lines and branches | passes at both levels, in CI | r07, r21, r22c, r24b |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels | r07, r21, r22c, r24b |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, partition 29 of 30 and 20 of 20, with faulty RAM models in `+test=bist_fault` | r26 |
 | DRC, LVS | clean | clean at both levels | r21, r22c, r24b |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r21, r22c, r24b |
 | Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | no gate flagged at either level (r21's top: 9 nets over 220, worst 422.9; r24a's: 1 at 257.7); sign-off's `antenna` checks the partition inputs | `make strict-antenna`, r24b |
@@ -108,6 +108,12 @@ Closed:
   references are chosen as in sign-off, and the flow counts the tester's budgets
   from a register on sign-off's safe side at both corners (7295f9f). Sign-off's
   `slack` passes at the top.
+- The three survivors in the memory test engine that a healthy memory cannot
+  show: the RAM models in `tb/models` wrap the kit's with a BIST write fault
+  that only one background shows, and `+test=bist_fault` expects every engine
+  to report it and a later start to clear it (r26,
+  [runs/r26_memory_faults.rst](runs/r26_memory_faults.rst)). The survivors
+  that remain cannot be shown at the ports and are listed there.
 - The partition check that stopped r13's gate-level run from a random start:
   the simulation checks now start after a clock edge in reset (bf0531d).
 - Our own checks, each with a fault case that must fail: the floorplan and scan
