@@ -93,8 +93,9 @@ Closed:
 - Specification, interface note, design review table, reference model and
   testbench (all tests passing on the RTL and on both netlists of each level),
   mutation and coverage bars, coverage in CI. `.ci/run` passed in a fresh clone
-  of c90a5f1 with an empty HOME (11 passed, 0 failed, 20 minutes at
-  `NUM_CORES=4`), as it had at 7d68d31, the flow of r22c.
+  of 3f2ef88 with an empty HOME (11 passed, 0 failed, 16 minutes at
+  `NUM_CORES=4`, the twelve bench runs and the faulty RAM models included), as
+  it had at c90a5f1 and at 7d68d31, the flow of r22c.
 - Both levels placed, routed and streamed to GDS with scan chains and clock
   trees, an ECO stage on the extracted routed database, and hand-off views
   (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
