@@ -369,6 +369,16 @@ and detailed routing.
      - 0
      - 215,304
      - `r24_abstract_antennas.rst <r24_abstract_antennas.rst>`_
+   * - r25
+     - both
+     - ``make signoff`` in a fresh clone of c5f06d1, exit status 0, equal to r24b to the file: partition SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass, ``electrical`` open on its ``tool:`` row), all 19 own checks pass
+     - +0.166
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 215,304
+     - `r25_clean_build.rst <r25_clean_build.rst>`_
    * - r26
      - both
      - mutation check with faulty RAM models (on r24b's netlists)

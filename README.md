@@ -16,77 +16,58 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The partition's figures come from r15 and r16 ([runs/r15_reference_eco.rst](runs/r15_reference_eco.rst)),
-the top's from r24b ([runs/r24_abstract_antennas.rst](runs/r24_abstract_antennas.rst)),
-with r22c and r23 ([runs/r22_strict_antennas.rst](runs/r22_strict_antennas.rst)) and r19 to r21 before it ([runs/r19_strip_clock_trims.rst](runs/r19_strip_clock_trims.rst)).
-The partition is signed off: `signoff run signoff/zsd_part.toml` ends in SIGNOFF
-PASS with 28 checks, in r15, r16, r18, r19 and r21 (fresh clones from r16 on,
-each with the same netlist).
+The figures come from r25 ([runs/r25_clean_build.rst](runs/r25_clean_build.rst)),
+`make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=3` in a fresh clone of c5f06d1,
+which built both levels from the sources in one piece in 308 minutes with exit status 0, and from
+r26 ([runs/r26_memory_faults.rst](runs/r26_memory_faults.rst)) for the mutants.
+The earlier runs that led here are recorded in [runs/](runs/index.rst).
 
-The top has a stepped band strip, clock trims and, since r22, an antenna ECO
-stage. Before r24 its adopted layout was r22c's, built from r21's routed ECO database in
-r21's checkout with the flow of 7d68d31: r21 was `make signoff` in one piece in a fresh
-clone of f794c8a (177 minutes). A stricter copy of the kit's antenna deck
-found 9 nets of r21's top over 220 against the limit of 200 (worst 422.9), at
-partition pins and at hold buffers fed by partitions, which neither sign-off's
-`antenna` (it notes that it cannot check the partition's inputs, whose LEF has
-no `ANTENNAGATEAREA`) nor the router's `check_antennas` had seen. Stage `13_antenna` gives each
-gate that the deck flags a diode at its pin or under the partition pin that
-reaches it, and up to three ECO rounds on the extracted wires follow. On
-r22c the top's `signoff run` ended in SIGNOFF OPEN: 29 checks passed, DRC,
-LVS, antennas, `slack` in every mode, gate-level simulation of both netlists,
-equivalence, mutants, crossings, clocks, IR and `record` among them, with
-`electrical` open only on its `tool:` row (below); every own check passed
-(`own-checks: all 19 passed`, the strict antenna deck on both levels with no
-gate flagged among them, and flat timing with both clock windows inside their
-limits), and the hand-off views were built. r23, `make -j2 signoff` in a
-fresh clone of 7d68d31, built all of this again in one piece (216 minutes):
-the partition signed off (SIGNOFF PASS, 28 checks, r21's netlist), the top's
-final netlist is identical to r22c's, its sign-off ended in SIGNOFF OPEN with
-the same 29 checks passing and the same figures, `record` among them, and
-`own-checks: all 19 passed`.
+The partition is signed off: `signoff run signoff/zsd_part.toml` ends in
+SIGNOFF PASS with 28 checks, as in every fresh-clone run since r16, each with
+the same netlist. The top is not signed off. Its `signoff run` ends in SIGNOFF OPEN: 29
+checks pass (DRC, LVS, antennas with the partition's inputs checked, `slack` in
+every mode, gate-level simulation of both netlists, equivalence, mutants,
+crossings, clocks, IR and `record` among them), and `electrical` is open on its
+`tool:` row alone (below). Every own check passes (`own-checks: all 19
+passed`, with the strict antenna deck clean at both levels and both flat clock
+windows inside their limits), and the hand-off views are built.
 
-Since r24 the partition's abstract LEF carries antenna values (the gate area
-behind each input, its own metal on each pin), so that sign-off's `antenna`
-and the top's router see the gates behind the partition pins. r24a, `make -j2
-signoff` in a fresh clone with that change (238 minutes), signed off the
-partition again (same netlist) and ended the top's sign-off in SIGNOFF OPEN
-with the same 29 checks passing, `antenna` now without its note; the strict
-deck before the antenna stage flagged 4 nets over 220 (worst 245.8) instead of
-9 (worst 422.9). But its final GDS failed `strict-antenna` on one partition
-input, `u_part3/cfg_wdata[25]` at 257.7, which the deck had not flagged before
-the antenna stage ([runs/r24_abstract_antennas.rst](runs/r24_abstract_antennas.rst)).
-The flow therefore runs the antenna pass twice (`ANTENNA_PASSES = 2`, dc6a240,
-f4fa6ce). r24b, that second pass on r24a's database in r24a's checkout with
-the flow of f4fa6ce, is the adopted layout: the partition signed off, the
-top's sign-off ended in SIGNOFF OPEN with 29 checks passing (`antenna` with
-the partition's inputs checked, `record` among them) and `electrical` open on
-its `tool:` row alone, `own-checks: all 19 passed` with the strict deck clean
-at both levels, and the hand-off views were built. It was not built in one
-piece, and a fresh-clone `make signoff` of this flow is still to run.
+r25 reproduces r24b, the layout adopted before it, to the file: the final DEF
+and netlist of each level, the flat timing reports and all sign-off figures but
+the bench's run time and the mutants' draw are identical. r24b had been built
+as a continuation of r24a in r24a's checkout, after the strict antenna deck
+found one gate over its limit in r24a's GDS. The flow therefore runs the
+antenna pass twice (`ANTENNA_PASSES = 2`), and r25 is its first build in one
+piece ([runs/r24_abstract_antennas.rst](runs/r24_abstract_antennas.rst)).
+
+The testbench and the sign-off configuration changed after r25's clone
+(53124f3): the RAM models now carry a BIST write fault for the new run
+`+test=bist_fault`. r26 ran bench, coverage, mutants and gate-level
+simulation with them on r24b's netlists, which equal r25's, and CI passed at
+3f2ef88. A `make signoff` of main after 53124f3 has not been run.
+
 The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
-checks only) names its reason, r13's gate-level stop. The run records are in
-[runs/](runs/index.rst), and the figures name the record they come from.
+checks only) names its reason, r13's gate-level stop.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.166 ns (registers +0.268 ns) | r15, r24b |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.050 ns, `shift` included | r15, r24b |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.139 ns; top +0.166 ns (registers +0.268 ns) | r25 |
+| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.050 ns, `shift` included | r25 |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload` |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels | bench `+test=bist`, r21, r22c, r24b |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, DONE after 10,258 cycles; also in gate-level simulation of both levels; `+test=bist_fault` finds a fault on each background | bench, r25, r26 |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r15 |
 | Top size | about 11,000 cells, corrected to 5,500 | about 5,500 (Yosys count), 6,657 synthesized in the flow | r01, r15 |
 | Utilization | 52% partition, 50% top | partition 52.1% (r03); top 49.1% at placement | r03, r19, r21, r22c |
 | Outline | about 5:1, notch of a fifth each way | 5,690.2 x 1,138.04 um, notch 1,138.0 x 227.6 um | r04 |
-| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r16, r21, r22c, r24b |
-| Coverage | 90% lines and branches | passes at both levels, in CI | r07, r21, r22c, r24b |
+| Static IR drop | 1% a level | sign-off's `ir` passes at each level against 1% (estimate: typical SRAM power model) | r25 |
+| Coverage | 90% lines and branches | top 99.9% of lines and 99.6% of branches, partition 99.8% and 99.2%, in CI | r25, r26 |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, partition 29 of 30 and 20 of 20, with faulty RAM models in `+test=bist_fault` | r26 |
-| DRC, LVS | clean | clean at both levels | r21, r22c, r24b |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r21, r22c, r24b |
-| Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | no gate flagged at either level (r21's top: 9 nets over 220, worst 422.9; r24a's: 1 at 257.7); sign-off's `antenna` checks the partition inputs | `make strict-antenna`, r24b |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r21, r22c, r24b |
-| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.135 ns and hold +0.037 ns in every mode; port window 0.929 ns, shift window 0.987 ns at slow | `make flat-timing`, r24b |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN: 29 checks pass, `record` among them, `electrical` open on its `tool:` row only | r22c, r23, r24b |
+| DRC, LVS | clean | clean at both levels | r25 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r25 |
+| Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | no gate flagged at either level (r21's top: 9 nets over 220, worst 422.9; r24a's: 1 at 257.7); sign-off's `antenna` checks the partition inputs | `make strict-antenna`, r25 |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops), shift | `make scan-shift-top`, r25 |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.135 ns and hold +0.037 ns in every mode; port window 0.929 ns, shift window 0.987 ns at slow | `make flat-timing`, r25 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (28 checks); top SIGNOFF OPEN: 29 checks pass, `record` among them, `electrical` open on its `tool:` row only | r25 |
 
 Closed:
 
@@ -102,8 +83,9 @@ Closed:
   mode).
 - `make signoff` in one piece from a fresh clone: both levels built from the
   sources, each level's `signoff run`, the own checks and the hand-off views.
-  In r23 (7d68d31) it ended with exit status 0: partition SIGNOFF PASS, top
-  SIGNOFF OPEN on its pending row only, and `own-checks: all 19 passed`.
+  In r25 (c5f06d1), as in r23 (7d68d31), it ended with exit status 0:
+  partition SIGNOFF PASS, top SIGNOFF OPEN on its pending row only, and
+  `own-checks: all 19 passed`.
 - The top's `shift` hold and removal misses of r14b: the ECO stage and the final
   report now read the extraction before the constraints, so that the port budget
   references are chosen as in sign-off, and the flow counts the tester's budgets
@@ -159,16 +141,14 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
 
 - Top `electrical`: the 521 ADC ports, whose buffers stand inside the
   partition. Sign-off reads the partition as a black box and cannot see them (a
-  `tool:` reason, tried again with signoff 1.6d on r16b, r21, r22c and r23);
+  `tool:` reason, tried again with signoff 1.6d on r16b, r21, r22c, r23 and r25);
   `make port-buffers` stands in for it. Because the pending row covers the
   whole check, another electrical miss would also show as OPEN, so each run's
   electrical items are read in its record (r15a had two slew misses there, r19
-  and r22b one capacitance miss each; r15b, r16b, r20b, r21, r22c, r24a and r24b none).
-- r24b, the adopted layout, is a continuation of r24a in its checkout. The
-  flow at f4fa6ce (annotated partition abstract, two antenna passes) has not
-  yet run `make signoff` in one piece from a fresh clone. Its second antenna
-  stage took 58 minutes, most of it in detailed routes around diodes in the
-  full strip under `u_part3`.
+  and r22b one capacitance miss each; r15b, r16b, r20b, r21, r22c, r24a, r24b and r25 none).
+- The second antenna stage takes about an hour (59 minutes in r25), most of it
+  in one detailed route of the full strip under `u_part3`, whose last
+  violations the router clears in a single thread.
 - The flow's final report counts antenna diodes as fanout: r20b's and r21's
   read one driver over the limit of 8 (`eco_drive_1_510741`, 3 loads and 8
   diodes on one net). Sign-off counts diodes as capacitance and not as fanout.
@@ -194,12 +174,12 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
 default) and `SIGNOFF_THREADS` that of the sign-off runs (4). A whole
-`make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=3` took 216 minutes in r23 on a
-15-core machine: the partition flow about 30 minutes, the top's flow to GDS
-about 150 (its antenna stages about 40 of them: the strict deck 14,
-`13_antenna` 14 and the ECO rounds after it 9), each sign-off run about 15 to
-30 and the own checks about 40. The flow repeats exactly at a fixed thread
-count.
+`make -j2 signoff NUM_CORES=8 SIGNOFF_THREADS=3` took 308 minutes in r25 on a
+15-core machine, with other simulation runs sharing it for the first 100
+minutes: the partition flow about 60 minutes (30 alone), the top's flow to GDS
+about 215 (`13_eco` 71, the two antenna passes with their strict decks and ECO
+rounds about 105), each sign-off run about 15 to 30 and the own checks about
+35. The flow repeats exactly at a fixed thread count.
 
 ## Tests
 
