@@ -388,7 +388,9 @@ takes 20N cycles for N words.
 
 ``DONE`` rises after the slowest engine, 10,240 cycles plus a few cycles to start
 the engines and collect their results, well inside the 20,000 cycles allowed from
-the accepted start.
+the accepted start. In the testbench the test ends 10,258 core cycles after the
+start (85.5 us at 120 MHz), when ``trig_ready`` rises again, and polling over
+AHB-Lite first reads ``DONE`` at 10,282.
 
 The engines drive the ``A_BIST_*`` pins and compare the registered read data.
 ``A_BIST_BM`` is tied to all ones, ``A_DLY`` to 1, and ``A_BIST_CLK`` shares the
@@ -580,9 +582,12 @@ Scan chains stay inside their level and their functional clock domain.
      - 
      - fabric
 
-Chain lengths are balanced within each level at scan insertion. With about 2,400
-flops a partition chain holds about 400 (estimate), which at 25 MHz is 16 us of
-shift a pattern.
+Chain lengths are balanced within each level at scan insertion. In r25's final
+netlists each partition holds 5,323 scan flops, 887 or 888 to a chain, and the
+top's own chains hold 1,676 (301 to 303 in chains 24 to 28, 167 in chain 29).
+All 30 chains shift together, so a pattern takes 888 shift cycles, 35.5 us at
+25 MHz. ``make scan-shift-top`` traces every chain in the final netlists and
+measures its length in simulation.
 
 - All clock gates are the ``clock_gate`` wrapper with its test enable tied to
   ``scan_en``. Gates are open during shift and follow their functional enables
