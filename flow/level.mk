@@ -85,7 +85,8 @@ $(eval $(call settings_stamp,5_scan,SCAN_CHAINS))
 $(eval $(call settings_stamp,6_pdn,PDN_TCL))
 $(eval $(call settings_stamp,7_global_place,PLACE_DENSITY PLACE_ROUTABILITY $(if $(PLACE_KEEP_RESIZE),PLACE_KEEP_RESIZE) DONT_USE_CELLS))
 $(eval $(call settings_stamp,8_stitch,SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_FIRST SCAN_DOMAINS SYNC_FIRST_STAGES))
-$(eval $(call settings_stamp,9_repair,SETUP_SLACK_MARGIN DONT_USE_CELLS TIE_SHARE_DISTANCE TIE_MAX_FANOUT UNBUFFERED_PORTS))
+$(eval $(call settings_stamp,9_repair,SETUP_SLACK_MARGIN DONT_USE_CELLS TIE_SHARE_DISTANCE TIE_MAX_FANOUT UNBUFFERED_PORTS \
+  CLOCK_PORT_BUFFERS CLOCK_PORT_BUFFER))
 $(eval $(call settings_stamp,10_detail_place,))
 
 LEVEL_TCL = $(wildcard $(LEVEL_DIR)/geometry.tcl)

@@ -2,7 +2,6 @@
 import argparse
 import re
 import sys
-from collections import Counter
 
 from verilog_netlist import NetlistError, read_module
 
@@ -163,14 +162,18 @@ def check(options):
     else:
         print(f"PORTBUF PASS: {len(buffered)} other top inputs meet one buffer each")
 
-    clocks = []
+    # Clock ports
+    problems = []
     for clock in options.clocks:
         if clock in top_inputs:
-            cells = Counter(top.instances[number][0] for number, _ in top_connections.of(clock))
-            loads = ", ".join(f"{count} {cell}" for cell, count in sorted(cells.items()))
-            clocks.append(f"{clock} ({loads or 'no load'})")
-    if clocks:
-        print(f"PORTBUF NOTE: clock ports left out: {'; '.join(clocks)}")
+            problem = top_connections.buffer_problem(clock)
+            if problem:
+                problems.append((clock, problem))
+    if problems:
+        failures.append(f"{len(problems)} of {len(options.clocks)} clock ports "
+                        f"do not meet exactly one buffer: {offenders(problems)}")
+    else:
+        print(f"PORTBUF PASS: {len(options.clocks)} clock ports meet one buffer each")
     if unread:
         print(f"PORTBUF NOTE: {len(unread)} top inputs are unread: {', '.join(bit.strip() for bit in unread)}")
     return failures

@@ -94,6 +94,29 @@ foreach bterm [$block getBTerms] {
 buffer_ports
 repair_design
 
+# CLOCK PORTS
+# buffer_ports passes over clock ports, and repair_design buffers only a long
+# wire, so a clock port can meet its clock mux directly. Each listed port that
+# does not drive exactly one buffer gets one at its pin.
+set core [$block getCoreArea]
+foreach name $::env(CLOCK_PORT_BUFFERS) {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock port $name not found"
+  }
+  set loads [[$bterm getNet] getITerms]
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $::env(CLOCK_PORT_BUFFER) \
+    -location [list $x $y] -buffer_name ${name}_port_buffer
+  puts "clock port $name: $::env(CLOCK_PORT_BUFFER) for [llength $loads] loads"
+}
+
 # SETUP
 # Hold waits for the clock tree, since ideal clocks show none of the skew.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100

@@ -102,6 +102,8 @@ export HOLD_SLACK_MARGIN  = 0.05
 export TIE_SHARE_DISTANCE = 30
 export TIE_MAX_FANOUT     = 8
 export UNBUFFERED_PORTS   = adc_*
+export CLOCK_PORT_BUFFERS = core_clk fab_clk scan_clk
+export CLOCK_PORT_BUFFER  = sg13g2_buf_4
 
 # CLOCK TREE
 # Leaves of 8 at most, because the kit's fanout limit of 8 holds for clocks too.
