@@ -84,7 +84,8 @@ specification.
        ready on the beats, a train of 12 triggers leaves a partition 3 events
        behind and beats are overwritten.
      - medium
-     - Trigger spacing is max(3, 32/W) cycles, and ``beat_in`` holds one beat.
+     - Trigger spacing is max(3, 32/W) cycles, and at W = 8 ``beat_in`` buffers
+       up to nine beats.
      - ``+test=spacing`` at the chosen W.
    * - R8
      - The band and the right column, less the two top memories, leave about
@@ -94,7 +95,8 @@ specification.
      - The top logic region is the right column plus a strip along the band's top
        edge. The rest of the band is a routing channel under a hard placement
        blockage (Floorplan).
-     - Floorplan check in CI, at placement.
+     - Top floorplan check at placement (``make check-floorplan-top``, part of
+       ``make own-checks``).
    * - R9
      - A 1,000 x 720 um partition less its two banks allows 18 um2 a cell at 52%,
        against about 23 um2 expected once the tree and repairs are added.
@@ -135,7 +137,7 @@ specification.
        ``event_fifo`` could still overflow in a burst.
      - high
      - ``room`` counts only the D slots of ``event_fifo`` against the events
-       accepted and not yet taken by the writer, plus the K accepts of the loop. D
+       accepted and not yet committed by the writer, plus the K accepts of the loop. D
        follows from the loop. A burst at minimum spacing is throttled, and the
        sustained rate is the drain's (Flow control).
      - ``+test=spacing``.

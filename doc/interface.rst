@@ -489,14 +489,14 @@ Packer read. A read sampled at edge E returns its word on ``rd_data`` from edge
 E+3 to edge E+4. Reads may be issued in consecutive cycles. The latency is the same
 for every address and every cycle, whatever the writer does.
 
-Configuration. An access sampled at edge E with ``cfg_valid`` = 1 writes at E when
-``cfg_write`` = 1. For a read, ``cfg_rdata`` holds the register from edge E+2 until
+Configuration. An access sampled at edge E with ``cfg_valid`` = 1 writes the
+register at edge E+1 when ``cfg_write`` = 1. For a read, ``cfg_rdata`` holds the register from edge E+2 until
 the next read is sampled. ``cfg_addr`` 0 to 31 are the pedestals, 32 the mask, 33
 the seed and 34 the neighbor threshold. Other addresses read 0 and ignore writes;
 the top never sends them.
 
 Flow control. The partition counts the accepts it has received and the events its
-writer has taken. ``room`` guarantees space for two more accepts beyond those it
+writer has committed to the banks. ``room`` guarantees space for two more accepts beyond those it
 has counted, in words (33 each) and in event slots, since up to two accepts can
 arrive before a change of ``room`` reaches the trigger unit.
 

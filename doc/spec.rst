@@ -53,19 +53,21 @@ Levels and modes
    * - ``zsd_part``
      - ``u_part0`` to ``u_part3``
      - 16,000 each
-     - 16,070 (Yosys count), 19,781 after the flow's synthesis with buffers and ties
+     - 16,070 (Yosys count), 19,926 after the flow's synthesis with buffers and ties
+       (r25)
      - ``u_bank0``, ``u_bank1`` (``RM_IHPSG13_1P_512x32_c2_bm_bist``)
    * - ``zsd_top``
      - one
      - 11,000 outside the partitions
-     - about 5,500 (Yosys count), 8,771 placed
+     - about 6,300 (r01's Yosys count; 6,242 in CI's early synthesis), 6,657 after
+       the flow's synthesis, 8,177 at placement and 10,932 in the final layout (r25)
      - ``u_trig_queue`` (``RM_IHPSG13_1P_256x32_c2_bm_bist``), ``u_out_buf``
        (``RM_IHPSG13_1P_512x32_c2_bm_bist``)
 
 The planned counts are estimates. The measured counts come from the first
-synthesis and placement (run records r01, r03 and r04). The partition lands on its
-plan. The top needs about half its planned cells, and its planned size is corrected
-to 5,500 cells; nothing is added to reach the old figure.
+synthesis and placement (run records r01, r03 and r04) and from r25. The partition
+lands on its plan. The top needs a little over half its planned cells, and its
+planned size is corrected to 6,300 cells. Nothing is added to reach the old figure.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +201,8 @@ one's complement and ``cm_sub`` adds the missing unit back through its adder car
 which keeps a carry chain out of the first divider stage.
 
 Stages 1 to 6 have no stall, because the beats have no ready. At W = 8 an event
-takes four cycles. ``beat_in`` then holds the second beat while the first is
-processed, and the trigger spacing max(3, 32/W) grows to 4 cycles.
+takes four cycles, so ``beat_in`` buffers the beats of the events in flight and
+the trigger spacing max(3, 32/W) grows to 4 cycles.
 
 Each partition keeps its configuration (32 pedestals, the mask and the two
 thresholds) next to the logic that uses it, so only the narrow ``cfg_`` bus crosses
@@ -216,15 +218,15 @@ Flow control
 
 A partition must take each beat pair that arrives, so a trigger is accepted only
 when all four partitions are sure to have space for its event. Each partition counts
-the accepts it has received and the events its writer has taken from
-``event_fifo`` (the entry is freed). From these counts it forms two conditions,
+the accepts it has received and the events its writer has committed to the
+banks. From these counts it forms two conditions,
 and ``room`` is their AND, registered:
 
 - Words. Each counted accept reserves 33 words, the largest segment. When the
   writer commits the event, the unused part of the reservation is returned. The
   free space of the bank buffer, less the open reservations, must hold K more
   events of 33 words.
-- Event slots. With E the number of events counted but not yet taken by the
+- Event slots. With E the number of events counted but not yet committed by the
   writer, ``room`` needs E + K <= D, where D is the depth of ``event_fifo``.
 
 Only the D entries of ``event_fifo`` count as storage. Stages 1 to 6 cannot hold an
@@ -415,8 +417,8 @@ Scheme
   sets ``ACQ_ENABLE``, the packer is idle, and no ``cfg_`` access can start before
   ``CORE_READY`` has risen.
 - The AHB-facing registers of ``ahb_slave`` (address-phase capture,
-  ``ahb_hreadyout``, ``ahb_hresp``) are cleared by ``fab_rst_n`` directly, whose
-  release is synchronous to ``fab_clk``. The rest of the fabric domain uses the
+  ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``) and the bias-DAC codes are
+  cleared by ``fab_rst_n`` directly, whose release is synchronous to ``fab_clk``. The rest of the fabric domain uses the
   synchronized reset, and a data phase that starts before that has released gets
   wait states.
 - In ``test_mode`` each ``reset_sync`` passes its input straight through, so the
@@ -535,6 +537,7 @@ is seen low.
    * - ``core_rst_n``, ``fab_rst_n``
      - pin to its domain
      - ``reset_sync``, plus ``fab_rst_n`` directly on the AHB-facing registers
+       and the bias codes
    * - ``bias_code``
      - fabric to block outputs
      - register outputs, changed only by an AHB-Lite write
@@ -726,7 +729,8 @@ same figure, but cells of the tree and of the repair could not then be legalized
 Top logic region
 ~~~~~~~~~~~~~~~~
 
-The whole L is about 1.10 mm2, and the top's cells would fill only about 27% of it.
+The whole L is about 1.10 mm2, or 0.93 mm2 without the two top memories, and the
+top's cells would fill only about 27% of that.
 The top logic's region is therefore the right column plus a strip along the top
 edge of the band, under the partitions' corners. The rest of the band is a routing
 channel under a hard placement blockage.
@@ -985,8 +989,12 @@ Flat timing
 
 Flat timing across both levels, in ``func``, ``bist`` and ``shift`` at the slow and
 fast corners, is the project's STA script on the final netlists with each
-level's extracted parasitics. Before routing, placed timing at the slow corner must
-be no worse than -0.42 ns (5% of the core period).
+level's extracted parasitics. Before routing, placed timing at the slow corner with
+ideal clocks should be no worse than -0.42 ns (5% of the core period). The top's
+scan outputs from partition 0 miss this at placement (r25: -0.987 ns from
+``u_part0/scan_out[1]`` to ``scan_out[1]`` against the 4.2 ns budget in ``func``),
+because their wires cross the die. They meet timing once the tree is built and the
+ECO stage has buffered the partition pins.
 
 Clock arrival across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -163,8 +163,9 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Result |
 | --- | --- |
-| `make place-part`, `make abstract-part` | partition through placement, its LEF and Liberty views |
-| `make place-top` | top through placement with the partition views |
+| `make place-part` | partition through placement |
+| `make abstract-part` | partition through routing, with its LEF and Liberty views |
+| `make place-top` | top through placement, on the routed partition's views |
 | `make gds-part`, `make gds-top`, `make all` | routing, fill and GDS |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets held to the placed database |
 | `make handoff` | hand-off views of both levels under `build/handoff/` |
