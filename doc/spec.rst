@@ -934,6 +934,8 @@ Top-level ports
 Outside shift each ``scan_out`` bit follows the last register of its chain. Nothing
 samples it then, but it keeps a budget on that register's clock. The stitch numbers
 the top's chains by clock, so the fabric chain is always the last one, bit 29.
+The sign-off configuration holds every ``scan_out`` bit to 4.2 ns in ``func`` and
+``bist``, bit 29 included, which is stricter than the SDC.
 
 ``fab_rst_n`` gets the AHB-Lite input delay because it clears the AHB-facing
 registers directly. Recovery and removal on those registers are checked at both
