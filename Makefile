@@ -115,7 +115,11 @@ FLAT_THREADS ?= 4
 PART_SPEF ?= build/zsd_part/final.spef
 TOP_SPEF ?= build/zsd_top/final.spef
 FLAT_RUN = $(FLAT)/$(FLAT_DESIGN)
-FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
+# A run that stops making progress fails at the time-out. In r27 the shift
+# run at fast hung in the timer's worker threads after its hold report, where
+# a normal run takes about two minutes.
+FLAT_TIMEOUT ?= 1200
+FLAT_STA = timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-faults clock-arrival-faults flat-reference-faults tm2-spacing tm2-spacing-faults
 

@@ -305,8 +305,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 # A read request reaches the packer in six register-to-register legs, each
 # one cycle: packer request, partition input, bank macro, bank read
 # register, partition rd_data, band return register, packer.
+# The paths are taken through the output pins of the launching cells, which
+# only those cells drive. In r27 a search -from the registers hung in shift at
+# fast when one of them was also the port budget reference. Ports keep -from.
 proc worst_leg {check from to} {
-    set ends [find_timing_paths -from $from -to $to -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+    if {[catch {get_pins -of_objects $from -filter "direction == output"} outputs] || ![llength $outputs]} {
+        set ends [find_timing_paths -from $from -to $to -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+    } else {
+        set ends [find_timing_paths -through $outputs -to $to -path_delay $check -group_path_count 1 \
+            -endpoint_path_count 1]
+    }
     if {![llength $ends]} {
         return ""
     }
