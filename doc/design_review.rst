@@ -113,15 +113,16 @@ specification.
        paths miss hold by 1.5 to 3 ns.
      - medium
      - The fabric tree's insertion delay is built up to the core tree's (Clocks).
-     - Closed (r22c, r23). In r12 the fabric tree was built up with 12 delay
-       cells to within 0.06 ns of the core tree's mean at slow and the bridge
-       paths held in ``shift``, but hold from the AHB-Lite ports into the fabric
-       registers missed in ``shift`` (-0.479 ns at slow) and the flat-timing
-       shift window was 1.770 ns against 1.2 ns. The tester's budgets are now
+     - Closed (r22c, r23). The clock-tree stage builds the fabric tree up with
+       delay cells at its mux output (12 in r25 and r27, within 0.1 ns of the
+       core tree's mean at slow). In r12 the bridge paths held in ``shift``, but
+       hold from the AHB-Lite ports into the fabric registers missed there
+       (-0.479 ns at slow) and the flat-timing shift window was 1.770 ns against
+       1.2 ns. The tester's budgets are now
        counted from a register on sign-off's safe side (7295f9f), and the ECO
        stage sizes the shift chain on the extracted wires: the top's sign-off
        ``slack`` passes in ``shift`` at every corner, and the flat shift window
-       is 0.995 ns at slow (``make flat-timing``).
+       is 0.915 ns at slow in r27 (``make flat-timing``).
    * - S1
      - Beats of a trigger accepted just before a core reset arrive after it and
        pair with the first trigger accepted after it.

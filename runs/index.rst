@@ -389,3 +389,13 @@ and detailed routing.
      - 
      - 
      - `r26_memory_faults.rst <r26_memory_faults.rst>`_
+   * - r27
+     - ``zsd_top``
+     - buffer at each clock port; ``make signoff`` at 288082b on r25's partition: partition SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass, ``electrical`` open on its ``tool:`` row, now 520 ADC ports); flat timing passes in every mode after the leg search fix
+     - +0.018
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 214,921
+     - `r27_clock_port_buffers.rst <r27_clock_port_buffers.rst>`_
