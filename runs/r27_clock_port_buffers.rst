@@ -142,6 +142,5 @@ Not run
 
 - No ``make signoff`` of 288082b in one piece from a fresh clone. The
   partition came from r25.
-- ``make own-checks`` was not run again as a whole with the new flat script.
-  ``make flat-timing`` and its three fault cases ran on their own, and the
-  other 18 checks passed in the run itself.
+- After the flat-timing fix, ``make own-checks`` ran again on r27's files at
+  d4631e8. It took 35 minutes and ended with ``own-checks: all 19 passed``.

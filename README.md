@@ -29,10 +29,10 @@ netlist. The top is not signed off. Its `signoff run` ends in SIGNOFF OPEN: 29
 checks pass (DRC, LVS, antennas with the partition's inputs checked, `slack` in
 every mode, gate-level simulation of both netlists, equivalence, mutants,
 crossings, clocks, IR and `record` among them), and `electrical` is open on its
-`tool:` row alone (below). The hand-off views are built. Of the 19 own checks,
-18 passed in the run. `flat-timing` hung in `shift` at fast, and after the fix
-to its path search it passes on r27's files in every mode, with its fault
-cases (r27).
+`tool:` row alone (below). The hand-off views are built. Every own check
+passes on r27's files (`own-checks: all 19 passed`, run again at d4631e8). In
+the run itself `flat-timing` had hung in `shift` at fast, until the fix to its
+path search.
 
 After 288082b only the flat-timing script, its time-out, the pending row's
 wording, the recorded figures and documents changed. No `make signoff` in one
@@ -66,7 +66,7 @@ Closed:
 - Specification, interface note, design review table, reference model and
   testbench. All twelve bench runs pass on the RTL and on both netlists of each
   level, and coverage and mutants are over their bars and in CI. `.ci/run`
-  passed in a fresh clone of 3f67dcf with an empty HOME (11 passed, 0 failed,
+  passed in a fresh clone of d4631e8 with an empty HOME (11 passed, 0 failed,
   16 minutes at `NUM_CORES=4`).
 - Both levels placed, routed and streamed to GDS with scan chains and clock
   trees, an ECO stage on the extracted routed database, two antenna passes
@@ -100,8 +100,7 @@ Open (each sign-off item is listed in [signoff/pending](signoff/pending)):
   stands in for it. Because the pending row covers the whole check, each run's
   electrical items are read in its record. In r27 `port_buffers` is the only
   failing item.
-- No `make signoff` in one piece since 288082b, and `make own-checks` has not
-  run as a whole with the new flat-timing script.
+- No `make signoff` in one piece since 288082b.
 - The top's setup margin is thin at +0.018 ns (r25: +0.166 ns), on the band
   pointer into the packer.
 - The flow's final report counts antenna diodes as fanout, and sign-off does
