@@ -102,7 +102,7 @@ $(eval $(call openroad_stage,9_repair,8_stitch,$(SCRIPTS)/repair.tcl))
 $(eval $(call openroad_stage,10_detail_place,9_repair,$(SCRIPTS)/detail_place.tcl))
 
 # CLOCK TREE TO FILL
-$(eval $(call settings_stamp,11_cts,SRAM_MASTERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST CTS_ROOT_BUF CTS_BUF_DISTANCE SHIFT_BALANCE PARTITION_TRIM PARTITION_LEAD CLOCK_WIRE_RC \
+$(eval $(call settings_stamp,11_cts,SRAM_MASTERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST CTS_ROOT_BUF CTS_BUF_DISTANCE SHIFT_BALANCE REGISTER_TREE_COLUMN REGISTER_TREE_BAND REGISTER_TREE_FANOUT REGISTER_TREE_TOLERANCE PARTITION_TRIM PARTITION_LEAD CLOCK_WIRE_RC \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
 $(eval $(call settings_stamp,12_global_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS \
   ANTENNA_CELL ANTENNA_GUARD_MASTERS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS))
@@ -112,7 +112,7 @@ ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/extract
 $(eval $(call settings_stamp,13_eco,$(ECO_SETTINGS)))
 $(eval $(call settings_stamp,14_fill,FILL_CELLS))
 
-$(eval $(call openroad_stage,11_cts,10_detail_place,$(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/setup_repair.tcl))
+$(eval $(call openroad_stage,11_cts,10_detail_place,$(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/register_tree.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,12_global_route,11_cts,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/setup_repair.tcl))
 $(eval $(call openroad_stage,13_detail_route,12_global_route,$(SCRIPTS)/detail_route.tcl))
 $(eval $(call openroad_stage,13_eco,13_detail_route,$(ECO_SCRIPTS)))

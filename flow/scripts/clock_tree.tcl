@@ -67,6 +67,13 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -repair_clock_nets -apply_ndr none
 
+# REGISTER TREE: COLUMN AND BAND SUBTREES (see register_tree.tcl)
+source $::env(SCRIPTS)/register_tree.tcl
+set column_leaves {}
+if {[info exists ::env(REGISTER_TREE_COLUMN)] && $::env(REGISTER_TREE_COLUMN) ne ""} {
+  set column_leaves [build_column_tree $::env(REGISTER_TREE_COLUMN) $::env(REGISTER_TREE_FANOUT)]
+}
+
 # SRAM BRANCHES
 # The registers at A_DOUT sit on a few leaf buffers that share a parent. The
 # SRAM gets a buffer of the same type on that parent, so that its clock and
@@ -144,6 +151,10 @@ foreach entry $srams {
   set pins [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] -filter "direction == output"]
   report_checks -through $pins -format full_clock_expanded -scenes slow \
     >> $::env(BUILD_DIR)/reports/cts_sram_read.rpt
+}
+
+if {[llength $column_leaves]} {
+  balance_column_tree $column_leaves $::env(REGISTER_TREE_TOLERANCE)
 }
 
 # PARTITION TRIMS

@@ -134,6 +134,17 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export SHIFT_BALANCE        = u_test_ctrl.u_fab_clk_mux.u_cell fab_clk core_clk
+# The register tree's upper levels are rebuilt as two bisection subtrees, one
+# for the column right of the partitions and one for the band under them
+# (register_tree.tcl): the H-tree over their L hung column leaves on branch
+# points in the band up to 2,400 um away (r28: 1.25 ns of register clock
+# spread at global route, 0.55 ns with the two subtrees on the same
+# database). Nodes take 7 loads at most, so that an SRAM branch can join one;
+# the column's leaves are brought within 0.05 ns of the band's mean at slow.
+export REGISTER_TREE_COLUMN    = zsd_part
+export REGISTER_TREE_BAND      = 1
+export REGISTER_TREE_FANOUT    = 7
+export REGISTER_TREE_TOLERANCE = 0.05
 export CTS_BUF_DISTANCE     = 150
 # Each partition's clk pin is driven by a trim pair (delay cell, driver) that
 # the ECO stage sizes on the extracted wires, for a lead of 0.5 ns at slow
