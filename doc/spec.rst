@@ -132,6 +132,17 @@ Each tree starts at a ``clock_mux`` in the right column, next to the clock pins.
 port ``clk``, so it needs no mux inside. The core tree runs as a trunk along
 the top edge of the band and enters each partition at its bottom-right corner.
 
+The top's own registers lie in an L, along the band and up the column. The
+flow's tree builder lays an H-tree over the bounding box of that L and gives
+each branch the same number of registers, so branch points that fall over the
+partitions end up in the band and serve column registers from up to 2,400 um
+away (r28). The flow therefore keeps the builder's leaf buffers but rebuilds
+the levels above them as two subtrees, one for the column and one for the
+band, each a recursive bisection with at most seven loads a node, and puts
+delay at the column subtree's root until the two arrive together
+(``flow/scripts/register_tree.tcl``). The SRAM clock pins then join the node
+of their read-capture registers as before.
+
 Timing uses a 5% on-chip variation derate (late 1.05, early 0.95) on cells and nets,
 with extracted parasitics. Setup and hold are checked at the slow corner (1.08 V,
 125 C) and hold also at the fast corner. The kit has no fast SRAM model at -40 C,

@@ -409,3 +409,13 @@ and detailed routing.
      - 0
      - 224,019
      - `r28_adc_strip.rst <r28_adc_strip.rst>`_
+   * - r30
+     - both
+     - ``make signoff`` in one piece, fresh clone of a2e8194 (3 h 1 min): partition SIGNOFF PASS (30 checks); top SIGNOFF FAIL with 30 checks passing (``grid``, ``lvs``, ``ir`` among them) and ``record`` failing on cell area; own checks all pass but ``flat-timing`` (shift window 1.608 ns)
+     - +0.169
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 224,019
+     - `r30_fresh_clone.rst <r30_fresh_clone.rst>`_
