@@ -286,6 +286,28 @@ strict-antenna-faults:
 	  $(STRICT_ANTENNA)_faults/run.log
 	@echo "strict-antenna-faults: failed as expected"
 
+# ADC STRIP DROOP
+# An estimate, not a check (doc/spec.rst, ADC strip): all 520 strip buffers
+# switch together on a resistive model of the strip's supply, in ngspice with
+# the kit's transistor netlists, at three corners side by side (about six
+# minutes). The via stack is the 6_pdn stack of a strap on a rail: Via1 to
+# Via4 with 8 cuts of 20 ohm, TopVia1 with 3 of 4 ohm, TopVia2 with 1 of 2.2.
+STRIP_DROOP = build/droop
+STRIP_VIA_STACK = 13.53
+
+.PHONY: strip-droop
+
+strip-droop: abstract-part
+	rm -rf $(STRIP_DROOP) && mkdir -p $(STRIP_DROOP)
+	for corner in tt ss ff; do \
+	  ( python3 scripts/strip_droop.py --pins doc/pins/zsd_top.csv --lib build/zsd_part/abstract/zsd_part_typ.lib \
+	      --corner $$corner --out $(STRIP_DROOP)/$$corner --via-stack $(STRIP_VIA_STACK) \
+	      > $(STRIP_DROOP)/$$corner.out 2>&1; echo $$? > $(STRIP_DROOP)/$$corner.status ) & \
+	done; wait
+	@failed=""; for corner in tt ss ff; do cat $(STRIP_DROOP)/$$corner.out; \
+	  [ "$$(cat $(STRIP_DROOP)/$$corner.status)" = 0 ] || failed="$$failed $$corner"; done; \
+	if [ -n "$$failed" ]; then echo "strip-droop: failed:$$failed"; exit 1; fi
+
 # SIGN-OFF
 # Both levels from the committed sources, then the sign-off command on each
 # level (the partition first, since the top's run reads its verdict) and the

@@ -248,9 +248,13 @@ both corners, power to the new row, the notch, and hold at the beats.
      - One beat edge switches all 520 buffers at once, on a row with no decap,
        fed by two 2.5 um lines of 33 ohm.
      - low
-     - Open. The static drop is about 2.9 mV (0.24%). The dynamic droop is not
-       assessed, since sign-off's IR check is static.
-     - None.
+     - The static drop is about 2.9 mV (0.24%). The droop, estimated by
+       ``make strip-droop`` with no supply capacitance at all, is at most
+       25.3% at slow (40.4% at fast) for under 400 ps after the edge, and it
+       slows the strip buffers by at most 60 ps, against 1.09 ns inside the
+       ADC budget. Only the strip's own cells sit on the row's rails. No
+       change to the design (ADC strip).
+     - ``make strip-droop`` on r32's partition view (estimate).
 
 Row A8 was found in a test build of the new floorplan at global route, after
 the review.

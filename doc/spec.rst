@@ -825,8 +825,60 @@ full. The column and the band strip alone are at 49.5%.
 The strip's static drop is small. With every ADC bit toggling each cycle at
 120 MHz the 520 buffers draw about 0.65 mA (typical Liberty), and the two lines
 of 33 ohm end to end, fed at both die edges, drop about 2.9 mV (0.24%) at the
-worst point. The droop when one beat edge switches all 520 buffers at once is
-not assessed: the row has no decap, and sign-off's IR check is static.
+worst point.
+
+The droop when one beat edge switches all 520 buffers at once is an estimate
+from ``make strip-droop`` (``scripts/strip_droop.py``), which simulates the
+strip in ngspice with the kit's transistor netlists of ``sg13g2_buf_2`` and of
+the ``sg13g2_buf_4`` that the SDC puts at each input, on a resistive model of
+the strip's supply: each rail of the row is Metal1 of 0.44 um (0.31 ohm/um); a
+via stack of 13.5 ohm every 60 um a supply joins it to its TopMetal2 line (Via1
+to Via4 with 8 cuts of 20 ohm, TopVia1 with 3 of 4 ohm, TopVia2 with 1 of
+2.2 ohm, as ``6_pdn`` builds them); and the lines (5.8 mohm/um) end in ideal
+sources at both die edges. Each buffer drives 6.3 fF, the largest ADC pin
+capacitance of the partition's typical view and 2 fF of wire. The model has
+no capacitance on the supply at all (no decap, no cell, junction or line
+capacitance), and leaves out the right column's 15 straps to the lines, all of
+which make the droop larger than the layout's, and the package, which makes it
+smaller. With the figures of r32's partition view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Buffer delay, ideal supply
+     - Lowest supply across a buffer
+     - Time under 90%, both edges
+     - Largest delay increase
+   * - slow (``mos_ss``, 125 C)
+     - 1.08 V
+     - 99 to 102 ps
+     - 0.807 V (25.3% droop), ``adc_data[276]``
+     - 382 ps
+     - 60 ps
+   * - typical (``mos_tt``, 25 C)
+     - 1.20 V
+     - 62 to 65 ps
+     - 0.807 V (32.7%), ``adc_data[276]``
+     - 316 ps
+     - 56 ps
+   * - fast (``mos_ff``, -40 C)
+     - 1.32 V
+     - 42 to 43 ps
+     - 0.787 V (40.4%), ``adc_data[276]``
+     - 268 ps
+     - 50 ps
+
+The droop is deep but short, and only the strip's own cells sit on the row's
+rails: the 520 buffers, taps and fill. It slows the buffers by at most 60 ps
+at slow, against the 1.09 ns that the ADC budget leaves inside the partition
+(Partition ports), and a slower buffer costs no hold. A buffer whose input
+does not switch passes the droop to its partition pin for the same few hundred
+picoseconds after the beat edge, which is within the data's own settling
+before the partition's capture edge. The partitions' and the column's grids
+meet the strip's lines only at the die edges and at the column's straps, so the
+droop does not reach their cells in this model. The figures are estimates.
 
 Top logic region
 ~~~~~~~~~~~~~~~~
