@@ -187,11 +187,13 @@ clock-arrival-faults:
 	  echo "clock-arrival-faults: partitions without the fault broke the window"; exit 1; fi
 	@echo "clock-arrival-faults: failed as expected"
 
-# One of the two halves of the top's register tree (clknet_1_0_0, 745 of its
-# 1,509 flops at r16b) gets 100 times its wire resistance on the top's SPEF.
-# Its buffers restore the slew, so that half arrives later as one group and no
-# register is left near the mean. The port budget reference must then be
-# refused.
+# The column subtree of the top's register tree (every net named
+# clknet_column_*, register_tree.tcl) gets 100 times its wire resistance on
+# the top's SPEF. Its buffers restore the slew, so the column's registers
+# arrive later as one group and the mean moves away from the register chosen
+# as the port budget reference. The reference must then be refused. (Until
+# r30 the case slowed clknet_1_0_0, one half of the tree builder's H-tree, a
+# net that the column and band subtrees have replaced.)
 REFERENCE_FAULTS = $(FLAT)/reference_faults
 
 flat-reference-faults:
@@ -201,7 +203,7 @@ flat-reference-faults:
 	cp $(TOP_NETLIST) $(REFERENCE_FAULTS)/zsd_top.v
 	cp $(TOP_SPEF) $(REFERENCE_FAULTS)/zsd_top.spef
 	python3 tests/cases/slow_clock_net.py $(REFERENCE_FAULTS)/zsd_top.v $(REFERENCE_FAULTS)/zsd_top.spef \
-	  $(REFERENCE_FAULTS)/zsd_top_split_clock.spef --nets '^clknet_1_0_0_core_clk_tree_regs$$' --factor 100
+	  $(REFERENCE_FAULTS)/zsd_top_split_clock.spef --nets '^clknet_column_' --factor 100
 	if FLAT_DESIGN=zsd_top FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(REFERENCE_FAULTS)/func/slow \
 	  FLAT_PART_NETLIST=$(REFERENCE_FAULTS)/zsd_part.v FLAT_PART_SPEF=$(REFERENCE_FAULTS)/zsd_part.spef \
 	  FLAT_TOP_NETLIST=$(REFERENCE_FAULTS)/zsd_top.v FLAT_TOP_SPEF=$(REFERENCE_FAULTS)/zsd_top_split_clock.spef \

@@ -4,8 +4,15 @@
 # pair, and the cells of the shift chain, on the extracted wires. A new
 # master keeps every net as it is, so the extraction still holds for the
 # next reading, where a new cell would have had none.
+# A sg13g2_buf_16 driver gives nearly the lead of a sg13g2_buf_8, since its
+# larger input slows the delay cell by about what it gains at the pin, so with
+# those two alone a partition moves only in the delay cells' steps of 0.1 to
+# 0.3 ns: on r32's final database u_part1 read 0.623 ns against 0.5 with
+# sg13g2_dlygate4sd2_1, and 0.323 ns with sd3, and its registers set the flat
+# port window of 1.030 ns against 1.0. A sg13g2_buf_4 driver sits about
+# 0.11 ns later than a sg13g2_buf_8 (0.509 ns there).
 set ::trim_delays {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set ::trim_drives {sg13g2_buf_8 sg13g2_buf_16}
+set ::trim_drives {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock tree path of the partition's slow Liberty view, in ns
 proc partition_insertion {master} {
