@@ -419,3 +419,13 @@ and detailed routing.
      - 0
      - 224,019
      - `r30_fresh_clone.rst <r30_fresh_clone.rst>`_
+   * - r32
+     - both
+     - ``make signoff`` in one piece, fresh clone of 4fd6cd5 (2 h 37 min): partition SIGNOFF PASS (31 checks, also with ``--release``); top SIGNOFF FAIL with 31 checks passing and ``record`` failing on wire length, then SIGNOFF PASS with ``--record``; own checks all pass but ``flat-timing`` (port window 1.030 ns against 1.0) and ``flat-reference-faults`` (a renamed net), both addressed in 1a604ca; shift window 1.041 ns passes
+     - +0.126
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 213,379
+     - `r32_fresh_clone.rst <r32_fresh_clone.rst>`_
