@@ -9,43 +9,27 @@ places ``zsd_top``, feeds its TopMetal2 supply pins at the die edges, and puts t
 bias generator, the bandgap and the calibration DACs into the free notch at its
 lower left, next to the bias-code pins.
 
-Figures carry the run they come from. r27 is the last complete build with hand-off
-views. Its top was built at 288082b on r25's partition, whose inputs had not
-changed. r28 is a test build of the top with the ADC strip, made on the inputs of
-81ab344 in a working checkout rather than a fresh clone, again on r25's partition
-(``runs/r28_adc_strip.rst``). It wrote no hand-off views. The partition is the same
-in r25, r27 and r28, byte for byte, so its figures hold for all three. Figures of the
-top that the new floorplan changes are r28's, and the others stay r27's.
+Figures carry the run they come from. r32 (``runs/r32_fresh_clone.rst``) is
+``make signoff`` in one piece from a fresh clone of 4fd6cd5, with the ADC strip
+and the register tree's column and band subtrees, and it wrote the hand-off
+views named below. The partition's sign-off figures in r32 are those of r25 to
+r30, whose partition builds were the same byte for byte; r32's files were not
+compared with them, since this machine did not keep them.
 
-In r27 the partition's sign-off passes, and the top's is open on one item, the
-electrical check of its 520 ADC ports. In r28 that check passes, with a strip
-buffer at every ADC port, and so do timing, clocks, DRC and antennas. The top's
-sign-off still ends in FAIL. Three checks fail and one could not run:
-
-- LVS finds ``VDD`` in two pieces, the smaller one with the ``VDD`` pins of the
-  strip buffers.
-- The grid check finds 2,000 pins and shapes cut off on each supply. They are
-  those of the ADC row, its strip buffers and fill cells.
-- The IR check stopped on both supplies, because neither is in one piece.
-- The record check fails on the cell area (224,019 um2 against 214,921 um2
-  recorded from r27), since r28's figures were not recorded.
-
-The first three have one cause. The strip's TopMetal2 lines were joined to the
-grid only at their die-edge pins, because the caps over the channels had closed
-TopMetal1 right of ``u_part3``, where the column's straps rise to them. 7e94381
-leaves TopMetal1 open there, and 15 column straps again reach the lines. No full
-build has confirmed it yet.
-
-The flat timing of r28 also fails once, on the shift clock window (see Partition
-budgets).
+In r32 the partition's sign-off passes, also with ``--release``. The top's
+passes every check but ``record``, whose figures were recorded on that build
+afterwards (the top's ``--record`` run then passed). Of the project's own checks,
+the flat timing fails once, on the clock window at the partition ports (1.030 ns
+against 1.0 ns at slow, see Partition budgets). 1a604ca changes the clock trims
+of the partitions for it; the build that shows the change is r33.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
 together with a ``MANIFEST`` of their sizes and sha256 sums. All views come from
-the level's final database, after fill. r28 wrote none of them, so the views, the
-manifest and the SDC references named below are r27's.
+the level's final database, after fill. The views, the manifest and the SDC
+references named below are r32's.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +70,10 @@ SRAMs.
 The SDC of each mode is the level's constraint file read with ``SIGNOFF_MODE`` set
 to that mode, on the final database with the slow and fast SPEF loaded. Each port
 budget therefore carries a ``-reference_pin`` on the clock pin of the register
-nearest the mean clock arrival of the level's own registers (at the top in r27,
-``u_rd_return0.q[30]`` for ``core_clk``). ``func`` and ``bist`` time the same
-paths, and their two files are identical (same sha256 in r27's ``MANIFEST``).
+nearest the mean clock arrival of the level's own registers (at the top in r32,
+``u_packer.fifo_word[6][30]`` for ``core_clk`` and ``u_ahb_slave.bias_code1[7]``
+for ``fab_clk``). ``func`` and ``bist`` time the same paths, and their two files
+are identical (same sha256 in r32's ``MANIFEST``).
 ``write_sdc.tcl`` stops if a mode's file has the wrong clocks or the wrong
 ``test_mode`` case.
 
@@ -139,25 +124,26 @@ strip).
 
    * - Item
      - Size or position (um)
-   * - ``zsd_top`` die (r28)
+   * - ``zsd_top`` die (r32)
      - 5,690.2 x 1,150.14
-   * - Notch at the lower left (r28)
+   * - Notch at the lower left (r32)
      - 1,138.04 x 230.028
-   * - ``zsd_part`` (r25)
+   * - ``zsd_part`` (r32)
      - 1,286 x 893
-   * - Partitions' lower edge (r28)
+   * - Partitions' lower edge (r32)
      - y = 240.24
-   * - ADC strip, one row (r28)
+   * - ADC strip, one row (r32)
      - y = 1,137.78 to 1,141.56, x = 10.08 to 5,214.24
 
 The strip made the die 12.1 um taller than in r27 (5,690.2 x 1,138.04 um), and the
-notch and the partitions moved up with it. The top places 11,689 cells of
-224,019 um2 in r28, the 520 strip buffers among them (r27: 214,921 um2).
+notch and the partitions moved up with it. The top places 11,085 cells of
+213,379 um2 in r32 (standard cells and antenna diodes), the 520 strip buffers
+among them.
 
 The notch holds no cells, no wires and no pins of the block. In the top's database
 it is under a hard placement blockage and routing obstructions on every layer.
 The bias-code pins stand on the notch's right edge, just outside it, and the
-notch's top edge carries no pins (r28).
+notch's top edge carries no pins (r32).
 
 The die stays a rectangle in DEF and in the LEF's ``SIZE``. The LEF shows the L
 in two ways, with ``ABSTRACT_NOTCH = 5`` in the top's configuration:
@@ -169,12 +155,11 @@ in two ways, with ``ABSTRACT_NOTCH = 5`` in the top's configuration:
   ``abstract.tcl`` cuts each obstruction to the L afterwards. It stops if a pin
   reaches into the notch.
 
-r27's hand-off LEF was written before this and still closes every layer over the
-whole rectangle, and r28 wrote no hand-off LEF. A LEF written from r28's final
-database for checking only has ``SIZE 5690.2 BY 1150.14``. Its ``OVERLAP`` shapes
-and its obstructions on all seven layers are the rectangles from (0, 230.028) to
-(5,690.2, 1,150.14) and from (1,138.04, 0) to (5,690.2, 230.028) um, and no pin
-reaches into the notch.
+r32's hand-off LEF, read back after the run, has ``SIZE 5690.2 BY 1150.14``. Its
+``OVERLAP`` shapes and its obstructions on all seven layers, Metal1 to TopMetal2,
+are the two rectangles from (0, 230.028) to (5,690.2, 1,150.14) and from
+(1,138.04, 0) to (5,690.2, 230.028) um, and none of the 889 rectangles of its 779
+pins reaches into the notch.
 
 Over the L the obstructions cover all layers up to TopMetal2, the supply pins
 included, and no chip wire may cross the block. The outputs are constrained for a
@@ -197,19 +182,17 @@ pin at each die edge that it reaches. The lines below the notch's top edge start
 
 Two lines of 2.5 um run the full width of the die over the ADC strip, ``VSS``
 centred at 1,137.78 um and ``VDD`` at 1,142.28 um, and end in 2 x 2.5 um pins at
-both edges (r28). The ADC row's TopMetal1 straps rise to these two lines only
-(specification, ADC strip). With them the top
-has 16 pins for each supply on the left edge and 20 on the right edge (r28, against
-15 and 19 in r27).
+both edges (r32). The ADC row's TopMetal1 straps rise to these two lines, and
+so do 15 straps of the right column (specification, ADC strip). With them the
+top has 16 pins for each supply on the left edge and 20 on the right edge (r32,
+against 15 and 19 in r27).
 
 The chip connects its TopMetal2 at these pins and should feed all of them, the
 two strip lines at both ends included, because the IR figures below assume each
 pin at the supply voltage. TopMetal1 straps take the rails of the top's cells up
 to the grid, and the grid reaches the partitions through vias onto their
-TopMetal1 straps. In r28 sign-off finds the cells of the ADC row unconnected on
-both supplies (see the sign-off items above), a fault of r28's floorplan that
-7e94381 corrects. The strip's supply figures below are estimates from the
-specification.
+TopMetal1 straps. Sign-off's ``grid`` and ``lvs`` checks find every supply
+shape of the top connected in r32, the ADC row's included.
 
 The partition's supply pins are TopMetal1 straps, 3.2 um wide at a 60 um pitch,
 which run across it from the bottom to the top edge. Its Metal1 rails also end at
@@ -231,24 +214,26 @@ scalar values.
      - ``VDD`` drop
      - ``VSS`` drop
      - Limit
-   * - ``zsd_part`` (r27, estimate)
+   * - ``zsd_part`` (r32, estimate)
      - its 63 TopMetal1 pin shapes for each supply
      - 0.050% (0.60 mV)
      - 0.042% (0.50 mV)
      - 1%
-   * - ``zsd_top`` (r27, estimate)
-     - its 53 TopMetal2 pin shapes for each supply
-     - 0.168% (2.01 mV)
-     - 0.135% (1.62 mV)
+   * - ``zsd_top`` (r32, estimate)
+     - its 56 TopMetal2 pin shapes for each supply
+     - 0.395% (4.74 mV)
+     - 0.177% (2.13 mV)
      - 1%
 
-The worst drop at the top is in the right column, at about (5,226, 238) um for
-``VDD`` (r27). r28 has no IR figures, because its supplies are not in one piece.
-Its die has 56 TopMetal2 pin shapes for each supply. For the strip alone, with
-every ADC bit toggling each cycle, the specification estimates a static drop of
-about 2.9 mV (0.24%) on its two lines. The droop when one beat edge switches all
-520 buffers at once has not been assessed, since the row has no decap and
-sign-off's IR check is static.
+The worst drop at the top is at the foot of the right column, at a clock leaf
+buffer near (5,230, 11) um for ``VDD`` and a band subtree buffer near
+(5,326, 22) um for ``VSS`` (r32; r27 read 0.168% at (5,226, 238) um). For the
+strip alone, with every ADC bit toggling each cycle, the specification
+estimates a static drop of about 2.9 mV (0.24%) on its two lines. When one beat
+edge switches all 520 strip buffers at once, ``make strip-droop`` estimates at
+most 25.3% of droop at slow for under 400 ps and 60 ps more delay in the strip
+buffers, on a resistive model with no supply capacitance (specification, ADC
+strip). Only the strip's own cells sit on its rails.
 
 Workload power is taken on the bench's ``workload`` test in ``func`` at the typical
 corner. The activity comes from a simulation without cell delays and leaves out
@@ -260,12 +245,12 @@ glitch power.
    * - Level
      - Power (mW)
      - Contents
-   * - ``zsd_part`` (r27, estimate)
+   * - ``zsd_part`` (r32, estimate)
      - 23.51
      - clock 11.46, registers 10.43, logic 1.55, the two banks 0.08
-   * - ``zsd_top`` (r28, estimate)
-     - 117.3
-     - clock 11.94, registers 7.71, logic 1.60, and 96.07 for the four partitions
+   * - ``zsd_top`` (r32, estimate)
+     - 114.6
+     - clock 9.28, registers 7.74, logic 1.47, and 96.07 for the four partitions
        (at 23.51 mW each, from the partition's run) and the two SRAMs
 
 Clocks and resets
@@ -275,7 +260,7 @@ Clocks
 ~~~~~~
 
 The clock ports are on the right edge of the top, next to the column logic, and
-each drives a ``sg13g2_buf_4`` at its pin (r27, r28). Two clock muxes in the right
+each drives a ``sg13g2_buf_4`` at its pin (r32). Two clock muxes in the right
 column start the core and the fabric tree. ``test_mode`` selects ``scan_clk`` on
 both. The partition has one clock port, ``clk``, on its bottom edge, which the
 top's core tree drives so that the partition's registers lead the top's by about
@@ -285,7 +270,7 @@ top's core tree drives so that the partition's registers lead the top's by about
    :header-rows: 1
 
    * - Port
-     - Position (r28)
+     - Position (r32)
      - Period
      - Modes
    * - ``core_clk``
@@ -310,10 +295,8 @@ insertion is the figure that the Liberty view carries, taken without a driving
 cell on the port. The mean and the port skew come from sign-off's ``clocks``
 check, with the ``sg13g2_buf_4`` driver of the SDC on every input. The port skew
 is the largest distance of a port register's clock arrival from the mean, over
-the registers next to the ports (all registers for ``scan_clk``). At the top the
-mean and the port skew are r28's. The view's insertion is r27's, because r28
-wrote no Liberty views, and r28's own insertion is not available. The partition's rows
-are from its own views and sign-off (r27, on r25's partition).
+the registers next to the ports (all registers for ``scan_clk``). All figures
+are r32's, from its hand-off views and its sign-off at each level.
 
 .. list-table::
    :header-rows: 1
@@ -326,21 +309,21 @@ are from its own views and sign-off (r27, on r25's partition).
      - Skew limit (ns)
    * - ``core_clk``
      - slow, typ, fast
-     - 5.065, 3.257, 2.210 (r27)
-     - 5.104, 3.274, 2.271
-     - 0.401, 0.302, 0.240 (105 registers)
+     - 5.115, 3.263, 2.207
+     - 5.150, 3.283, 2.263
+     - 0.101, 0.067, 0.049 (105 registers)
      - 0.5
    * - ``fab_clk``
      - slow, typ, fast
-     - 5.088, 3.198, 2.166 (r27)
-     - 5.096, 3.203, 2.179
-     - 0.022, 0.016, 0.013 (148 registers)
+     - 5.230, 3.273, 2.189
+     - 5.266, 3.293, 2.218
+     - 0.018, 0.013, 0.013 (148 registers)
      - 0.75
    * - ``scan_clk``
      - slow, typ, fast
      - none
-     - 5.117, 3.275, 2.268
-     - 0.917, 0.715, 0.579 (1,676 registers)
+     - 5.175, 3.292, 2.264
+     - 0.285, 0.211, 0.165 (1,676 registers)
      - 1.2
    * - partition ``clk`` on ``core_clk``
      - slow, typ, fast
@@ -466,10 +449,10 @@ AHB-Lite budget in the SDC, since they change only on a bus write. In ``func`` a
 ``core_rst_n`` has no budget and is bounded to one core period from the pin to
 its synchronizers.
 
-In r28 the tightest output at the top is ``scan_out[0]``, from ``u_part0``'s
-``scan_out[0]``, with +0.242 ns of setup at slow against its 4.2 ns. The top's
-worst setup slack is +0.169 ns at slow and its worst hold slack +0.023 ns at fast
-(r28 sign-off).
+In r32 the tightest output at the top is ``scan_out[1]``, from ``u_part0``'s
+``scan_out[1]``, with +0.126 ns of setup at slow against its 4.2 ns, which is also
+the top's worst setup slack. Its worst hold slack is +0.067 ns at fast (r32
+sign-off).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -522,20 +505,24 @@ registers, and flat timing checks the sum across both levels.
 The shares and the far-end registers are listed in the specification (Partition
 ports), and the derivation stands beside the budgets in
 ``constraints/zsd_part.sdc``. ``part_id`` is tied at the top and ``test_mode`` is
-static in each mode, and their budgets do not bind. In r28 flat timing across
-both levels met setup (+0.169 ns) and hold (+0.023 ns) in every mode, with a clock
-window of 0.997 ns at slow over the registers at both ends of the partition ports
-and the packer's read registers (limit 1.0 ns, 0.822 ns in r27). It failed in
-``shift`` at slow, where the clock window over all registers is 1.608 ns against
-1.2 ns (0.915 ns in r27), from ``u_part2/u_cm_sub.common_mode[3]`` to the top's
-``queue_rdata[0]``. The same register sets the top's ``scan_clk`` port skew above.
+static in each mode, and their budgets do not bind. In r32 flat timing across
+both levels meets setup (+0.092 ns at slow, on ``u_part0``'s ``scan_out[1]`` to
+the port) and hold (+0.120 ns at slow, +0.037 ns at fast) in every mode, and the
+clock window over all registers in ``shift`` is 1.041 ns at slow (limit 1.2 ns;
+1.608 ns in r28). The clock window over the registers at both ends of the
+partition ports and the packer's read registers is within 1.0 ns at each
+partition (0.702 to 0.997 ns) but 1.030 ns across all four, from ``u_part1``'s
+``u_beat_in.beat_data[60]`` to the top's ``u_ptr_band2.q[1]``: the ECO's trim had
+left ``u_part1``'s clock lead at 0.642 ns against 0.5 ns. 1a604ca gives the trims
+a finer step (``runs/r32_fresh_clone.rst``).
 
 Pin order
 ---------
 
 The tables below are generated by ``scripts/pin_order.py`` from each level's final
-DEF (``build/<level>/pins.csv``). The top's table is r28's and the partition's is
-r25's, which r27 and r28 use unchanged. They list each pin shape that lies
+DEF (``build/<level>/pins.csv``). Both tables were generated from earlier builds
+(the top's from r28, the partition's from r25), and sign-off's ``rebuilt`` check
+found them equal to r32's at both levels. They list each pin shape that lies
 on an edge of the outline, edge by edge: bottom, right, top and left, then the
 notch's top and right edges at the top level. Along the bottom and top edges the
 pins are in order of increasing x, along the left and right edges in order of
@@ -549,7 +536,7 @@ only the end pin is listed. The script stops on a pin shape that lies on no edge
 
    * - Level
      - Edge
-     - Pins (top r28, partition r25)
+     - Pins (r32)
      - Layer
      - Span (um)
    * - ``zsd_top``
@@ -609,10 +596,10 @@ only the end pin is listed. The script stops on a pin shape that lies on no edge
      - Metal1
      - 
 
-.. csv-table:: ``zsd_top`` pins (r28)
+.. csv-table:: ``zsd_top`` pins (r32)
    :file: pins/zsd_top.csv
    :header-rows: 1
 
-.. csv-table:: ``zsd_part`` pins (r25)
+.. csv-table:: ``zsd_part`` pins (r32)
    :file: pins/zsd_part.csv
    :header-rows: 1

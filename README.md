@@ -22,8 +22,8 @@ on an empty build, 2 h 37 min. It is the first build in one piece of the top
 with its ADC strip and with the register tree's column and band subtrees
 (054ca03).
 
-- `zsd_part`: SIGNOFF PASS with 31 checks, and again with `--release`. The
-  partition is the same as in r25 to r30.
+- `zsd_part`: SIGNOFF PASS with 31 checks, and again with `--release`. Its
+  figures are those recorded from r25 to r30.
 - `zsd_top`: every check passes but `record`, which failed on the wire length
   (2.8% under the figure recorded from r27). `signoff run signoff/zsd_top.toml
   --record` on the same build gave SIGNOFF PASS with 31 checks, and those
