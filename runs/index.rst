@@ -429,3 +429,13 @@ and detailed routing.
      - 0
      - 213,379
      - `r32_fresh_clone.rst <r32_fresh_clone.rst>`_
+   * - r33
+     - both
+     - release 1.0: ``make signoff`` in one piece, fresh clone of 1a604ca (2 h 42 min, exit 0): partition SIGNOFF PASS (31 checks), top SIGNOFF PASS (32 checks, ``record`` passing), all 17 own checks passing, flat windows 0.916 and 0.927 ns; ``--release`` SIGNOFF PASS at both levels
+     - +0.109
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 213,266
+     - `r33_release.rst <r33_release.rst>`_
