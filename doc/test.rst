@@ -8,8 +8,8 @@ software starts and reads over AHB-Lite. Ports and registers are defined in
 doc/interface.rst, and the modes and clocks in doc/spec.rst (Levels and modes,
 Clocks).
 
-The build figures come from run r32 (runs/r32_fresh_clone.rst), ``make signoff``
-in one piece from a fresh clone of 4fd6cd5, at both levels. A figure computed from the RTL is marked as such.
+The build figures come from run r33 (runs/r33_release.rst), the release run of
+1.0: ``make signoff`` in one piece from a fresh clone of 1a604ca, at both levels. A figure computed from the RTL is marked as such.
 
 Scan
 ----
@@ -193,7 +193,7 @@ and functional clock domain.
      - fabric
      - 167
 
-Each partition holds 5,323 scan flops, the top's own chains 1,676 (r32),
+Each partition holds 5,323 scan flops, the top's own chains 1,676 (r33),
 and the whole top 22,968. The lengths are taken from the stitch reports of the
 two builds, traced again through the final netlists, and measured by shifting in
 ``make scan-shift-part`` and ``make scan-shift-top``. All three agree, and no
@@ -274,10 +274,10 @@ chain.
      - Source
    * - Longest chain (bits 2, 8, 14 and 20)
      - 888 flops
-     - r32 partition netlist
+     - r33 partition netlist
    * - Shift cycles a pattern
      - 888
-     - r32
+     - r33
    * - Shift time a pattern, at 40 ns
      - 35.52 us
      - computed
@@ -291,8 +291,8 @@ chain.
 The ``shift`` constraints assume a tester that drives all inputs and samples
 all outputs 20 ns into the cycle, the resets included. At the top these budgets
 count from the scan clock at a register near the mean arrival, not from the
-``scan_clk`` pin. The mean arrival at the top's registers is 5.18 ns after the
-pin at slow and 2.26 ns at fast in r32's sign-off. Inputs must therefore change within the first 20 ns after the
+``scan_clk`` pin. The mean arrival at the top's registers is 5.28 ns after the
+pin at slow and 2.30 ns at fast in r33's sign-off. Inputs must therefore change within the first 20 ns after the
 clock reaches that register, and outputs are stable from 20 ns after it until the
 next edge. ``shift`` sets only ``test_mode`` by case analysis and leaves
 ``scan_en`` free, so the capture paths are timed on ``scan_clk`` as well.
@@ -347,7 +347,7 @@ shift and in capture. Their contents are lost, and their read data is not known
 to a pattern unless the macros are modelled. The logic that feeds only the macro
 inputs is observed through the memory test and the functional tests, not through
 scan. The latches of the clock gates and the two clock muxes are also outside the
-chains. Every other sequential cell in the final netlists of r32 is a scan flop
+chains. Every other sequential cell in the final netlists of r33 is a scan flop
 on a chain.
 
 Patterns and coverage
@@ -387,23 +387,23 @@ from sign-off and flat timing. No capture is simulated.
      - Run
    * - ``make scan-shift-part``
      - pass, 6 chains, 5,323 flops, traced and measured lengths equal
-     - own checks of r32
+     - own checks of r33
    * - ``make scan-shift-top``
      - pass, 30 chains, 22,968 flops, traced and measured lengths equal
-     - own checks of r32
+     - own checks of r33
    * - ``make scan-shift-faults``
      - sees ``chain 2 does not shift``, as required
-     - own checks of r32
+     - own checks of r33
    * - Sign-off ``slack`` in ``shift``, top
-     - setup +6.398 ns at slow (``scan_en`` to ``u_part3/scan_en``), hold
+     - setup +6.408 ns at slow (``scan_en`` to ``u_part3/scan_en``), hold
        +0.067 ns at fast
-     - r32
+     - r33
    * - Sign-off ``slack`` in ``shift``, partition
      - setup +7.318 ns at slow, hold +0.037 ns at fast
-     - r32
+     - r33
    * - ``make flat-timing``, ``shift``
-     - shift window 1.041 ns at slow against 1.2 ns, hold +0.037 ns
-     - r32 (0.915 ns in r27, 1.608 ns in r28 and r30)
+     - shift window 0.927 ns at slow against 1.2 ns, hold +0.037 ns
+     - r33 (0.915 ns in r27, 1.608 ns in r28 and r30, 1.041 ns in r32)
 
 Memory test
 -----------
@@ -702,19 +702,19 @@ runs the memory test alone.
    * - ``+test=bist``
      - RTL
      - pass, ``FAIL`` = 0 on all 10 memories
-     - r32 sign-off ``bench``, CI
+     - r33 sign-off ``bench``, CI
    * - ``+test=bist_fault +sram_fault``
      - RTL with tb/models
      - pass, ``FAIL`` = 0x3FF, 0x3FF, 0
-     - r26, r32 sign-off ``bench``
+     - r26, r33 sign-off ``bench``
    * - both runs, gate level
      - top synthesized and final netlists with the partitions in RTL
      - pass from three random start states and from all ones
-     - r32 sign-off ``gatesim``
+     - r33 sign-off ``gatesim``
    * - both runs, gate level
      - partition synthesized and final netlists in all four instances, top in RTL
      - pass from the same four starts
-     - r32 sign-off ``gatesim``
+     - r33 sign-off ``gatesim``
    * - mutants in ``march_engine``
      - RTL
      - the three that survived before r26 are caught by ``+test=bist_fault``
@@ -722,7 +722,7 @@ runs the memory test alone.
    * - ``make four-state``
      - RTL
      - ``BIST_STATUS`` reads 0x00000000 after reset, no unknown output
-     - own checks of r32
+     - own checks of r33
 
 r26 ran the gate-level runs on r24b's netlists, which equal r25's to the file.
 Two survivors in the memory test logic remain that no run at the ports can show

@@ -8,7 +8,7 @@ top (`zsd_top`) queues the triggers, packs the events in trigger order into a
 512x32 output buffer, streams them as 16-bit words, and holds the AHB-Lite
 register slave, the memory test sequencer and the scan and clock controls.
 
-![Top level after routing (r32; r33 differs only in the partitions' clock trims), partitions shown as their abstracts](doc/images/zsd_top_routed.png)
+![Top level after routing (r33), partitions shown as their abstracts](doc/images/zsd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, word formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -51,8 +51,8 @@ checks only) names its reason, r13's gate-level stop.
 | Outline | about 5:1, notch of a fifth each way; die area at most 1,170,000 um2 (partition) and 6,620,000 um2 (top) | partition 1,286 x 893 um (1,148,398 um2); top 5,690.2 x 1,150.14 um (6,544,527 um2), notch 1,138.0 x 230.0 um; sign-off `goals` pass | r32, r33 |
 | Static IR drop | 1% a level | partition 0.050%; top 0.391% (`VDD`, 4.69 mV) | r33 |
 | ADC strip droop | not specified | at most 25.3% for under 400 ps at slow, 60 ps more strip buffer delay against 1.09 ns of ADC budget left (estimate, no supply capacitance modelled) | `make strip-droop`, r32 partition view |
-| Coverage | 90% lines and branches | top 99.9% of lines and 99.6% of branches, partition 99.8% and 99.2% | r32 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, partition 29 of 30 and 20 of 20, with faulty RAM models in `+test=bist_fault` | r26, r32 sign-off |
+| Coverage | 90% lines and branches | top 99.9% of lines and 99.6% of branches, partition 99.8% and 99.2% | r33 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 20 of 20, with faulty RAM models in `+test=bist_fault` (the top's "all" draw varies from run to run; r32 caught 29 of 30) | r26, r33 sign-off |
 | DRC, LVS | clean | clean at both levels | r32, r33 |
 | Port buffers | a buffer or pad at each switching port | sign-off `electrical` passes at both levels | r32, r33 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r32, r33 |
@@ -84,8 +84,9 @@ Closed:
   shapes, Liberty per corner, netlist, SPEF per corner, SDC per mode).
 - A buffer of the top's own at each ADC port, in the ADC strip, with the
   strip's supply joined to the grid; its droop estimated (design review A7).
-- Integration notes (doc/integration.rst, figures from r32) and test
-  description (doc/test.rst), pin-order tables held by `[[rebuilt]]`.
+- Integration notes (doc/integration.rst) and test description
+  (doc/test.rst), with figures from the release run r33; pin-order tables held
+  by `[[rebuilt]]`.
 - Own checks, each with a fault case that must fail; `make own-checks` runs
   all of them and names each one that fails.
 
@@ -94,15 +95,14 @@ Open:
 - The top's setup margin over its goal is small: +0.109 ns at sign-off and
   +0.075 ns in flat timing, on `u_part0`'s `scan_out[1]` to its port in `func`
   (a 4.2 ns output budget).
-- doc/integration.rst and doc/test.rst carry r32's figures; r33 moved the
-  top's by little (setup +0.109 ns, hold +0.065 ns, IR 0.391%, `core_clk` mean
-  5.261 ns at slow, runs/r33_release.rst) and they are not yet renewed from it.
 - The strip droop figure rests on a resistive model with no supply
   capacitance and no package; it is an estimate.
 - The flow's final report counts antenna diodes as fanout, and sign-off does
   not. r20b and r21 read one driver over the limit of 8 there; r22c and later
   list none.
-- Survivors that no run at the ports can show, listed in r26.
+- Mutant survivors that no run at the ports can show, listed with their
+  reasons in r26: in r33's top draws `bist_seq.v:122` and `reg_bridge.v:183`
+  ("all") and `packer.v:312` and `cluster_find.v:94` ("control").
 - No ATPG pattern set or fault coverage figure is produced (doc/test.rst).
 
 ## Release 1.0
@@ -138,11 +138,12 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
 default) and `SIGNOFF_THREADS` that of the sign-off runs (4). The flow repeats
 exactly at a fixed thread count (r28's ECO rounds also read the same figures at 6 and 8 threads). A whole
-`make -j2 -k signoff NUM_CORES=7 SIGNOFF_THREADS=3` took 2 h 37 min in r32 on a
-15-core machine: the partition flow 21 minutes, the top's flow 1 h 49 min
-(global routing 4, detailed routing 15, ECO 48, the two antenna passes with
-their strict decks and ECO rounds 38), the top's sign-off 20 minutes and the
-own checks about 25 after the top's GDS. r25 had taken 308 minutes on the
+`make -j2 -k signoff NUM_CORES=7 SIGNOFF_THREADS=3` took 2 h 42 min in r33 on a
+15-core machine: the partition flow 18 minutes, the top's flow 1 h 47 min
+(detailed routing done 21 minutes after the top's flow began, the ECO 48
+minutes later, the GDS 39 minutes after that), and the top's sign-off and the
+own checks about 35 minutes after the top's GDS. In r32 the same command took
+2 h 37 min. r25 had taken 308 minutes on the
 floorplan before the ADC strip.
 
 ## Tests
