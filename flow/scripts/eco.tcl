@@ -267,16 +267,22 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # repeater of a long net can stand hundreds of microns away. In r17-type
   # runs u_part0's scan_out[1] drove 0.234 pF to a repeater 670 um off, with
   # 1.47 ns of slew, and missed setup at its port by up to 0.5 ns. An output
-  # that misses setup with a slew over the given limit gets a buffer in the
-  # strip row under its pin.
+  # whose setup slack is under the given limit (0 ns when none is given),
+  # with a slew over the given limit, gets a buffer in the strip row under
+  # its pin. In r33 the same pin read +0.109 ns at sign-off, the top's worst
+  # path, with 1.21 ns of slew and 0.19 pF on the partition's sg13g2_buf_1,
+  # and was not buffered because it met setup.
   if {[info exists ::env(ECO_PARTITION_OUTPUT)] && [llength $::env(ECO_PARTITION_OUTPUT)]} {
-    lassign $::env(ECO_PARTITION_OUTPUT) master cell slew_limit
+    lassign $::env(ECO_PARTITION_OUTPUT) master cell slew_limit slack_limit
+    if {$slack_limit eq ""} {
+      set slack_limit 0
+    }
     set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set buffered 0
     foreach inst [get_cells -filter "ref_name == $master"] {
       foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] <= $slew_limit} {
+        if {[get_property $pin slack_max] >= $slack_limit || [get_property $pin slew_max] <= $slew_limit} {
           continue
         }
         set iterm [sta::sta_to_db_pin $pin]

@@ -214,9 +214,12 @@ export ECO_SKEW_ROOM    = 0.15
 export ECO_SKEW_ROUNDS  = 2
 export ECO_CLOCK_SLEW   = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
-# Partition outputs that miss setup with over 0.5 ns of slew at slow get a
-# sg13g2_buf_8 at the pin.
-export ECO_PARTITION_OUTPUT = zsd_part sg13g2_buf_8 0.5
+# Partition outputs with under 0.3 ns of setup slack and over 0.5 ns of slew
+# at slow get a sg13g2_buf_8 at the pin. In r33 u_part0's scan_out[1] and
+# scan_out[0] read +0.107 and +0.212 ns with 1.21 and 1.44 ns of slew, the
+# top's two worst paths, each driving about 0.2 pF of wire to a repeater
+# 700 um away; the worst path into a register read +0.299 ns.
+export ECO_PARTITION_OUTPUT = zsd_part sg13g2_buf_8 0.5 0.3
 export ECO_RESET_PORTS  = core_rst_n fab_rst_n
 export ECO_RESET_BUFFER = sg13g2_buf_4
 

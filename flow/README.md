@@ -192,10 +192,13 @@ recovery. In the top (`ECO_UPSIZE`), each slew or load miss that
 family of cells, outside `DONT_USE_CELLS`, and a driver whose family has no
 larger size (an `sg13g2_o21ai_1` in r15a) gets an `sg13g2_buf_4` at its output; the list of such misses goes to
 `reports/eco_round_N_repaired.rpt`, and a line of it that the script cannot
-read stops the stage. A partition output that misses setup with over 0.5 ns of
-slew at slow gets a `sg13g2_buf_8` in the strip row under its pin
-(`ECO_PARTITION_OUTPUT`), because a partition drives its outputs through a
-`sg13g2_buf_1` and the first repeater of a long net can stand far off.
+read stops the stage. A partition output with under 0.3 ns of setup slack and
+over 0.5 ns of slew at slow gets a `sg13g2_buf_8` in the strip row under its
+pin (`ECO_PARTITION_OUTPUT`), because a partition drives its outputs through a
+`sg13g2_buf_1` and the first repeater of a long net can stand far off. Up to
+r33 only outputs that missed setup were buffered, and r33's worst path at the
+top, `u_part0`'s `scan_out[1]` to its port (+0.109 ns), met setup with 1.21 ns
+of slew at the partition's pin.
 
 After the last round, the antennas that its routing left are repaired in up
 to `ANTENNA_ROUNDS` more rounds of diodes: a round that finds no timing or
