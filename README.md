@@ -30,6 +30,10 @@ the hand-off views ([runs/r33_manifest.txt](runs/r33_manifest.txt)).
   0.927 ns).
 - `signoff run ... --release` on r33's build: SIGNOFF PASS at both levels.
 
+The main branch after the release adds the integration and test figures
+from r33 and one flow change, 2a9d16b (the ECO's partition output buffers,
+see Open), which no full run has built yet.
+
 r32 ([runs/r32_fresh_clone.rst](runs/r32_fresh_clone.rst)), the same command
 on 4fd6cd5, had failed the flat port window (1.030 ns against 1.0 ns) and the
 top's `record` on its wire length; 1a604ca gives the partitions' clock trims a
@@ -73,7 +77,7 @@ Closed:
 - Specification, interface note, design review table, reference model and
   testbench. All twelve bench runs pass on the RTL and on both netlists of each
   level, and coverage and mutants are over their bars. `.ci/run` passed in a
-  fresh clone of a1e525e with an empty HOME (11 passed, 0 failed, at
+  fresh clone of a41c786 with an empty HOME (11 passed, 0 failed, at
   `NUM_CORES=4`).
 - SIGNOFF PASS at both levels in one `make signoff` from a fresh clone of one
   commit (r33, 1a604ca), with every own check passing and flat timing closed
@@ -94,7 +98,16 @@ Open:
 
 - The top's setup margin over its goal is small: +0.109 ns at sign-off and
   +0.075 ns in flat timing, on `u_part0`'s `scan_out[1]` to its port in `func`
-  (a 4.2 ns output budget).
+  (a 4.2 ns output budget). That pin met setup with 1.21 ns of slew on the
+  partition's `sg13g2_buf_1`, driving about 0.2 pF to a repeater 700 um away.
+  2a9d16b lets the ECO buffer such outputs at the pin (under 0.3 ns of slack,
+  over 0.5 ns of slew); no full run has built that commit. A test build t34
+  (r33's database copied, rerun from the ECO at 2a9d16b) buffered `u_part0`'s
+  `scan_out[0]` and `scan_out[1]` and `u_part1`'s `scan_out[1]` in its first
+  ECO round, and its last ECO round read +0.092 ns of setup at slow in the
+  ECO's own timing, against +0.071 ns at the same point of r33 (sign-off
+  then read +0.109 ns). t34's antenna passes, sign-off and own checks had not
+  finished when this was written, so 2a9d16b is not yet shown to pass.
 - The strip droop figure rests on a resistive model with no supply
   capacitance and no package; it is an estimate.
 - The flow's final report counts antenna diodes as fanout, and sign-off does
