@@ -439,3 +439,13 @@ and detailed routing.
      - 0
      - 213,266
      - `r33_release.rst <r33_release.rst>`_
+   * - t34
+     - top
+     - test build of 2a9d16b on r33's build, rerun from the top's ECO: partition outputs under 0.3 ns of slack buffered at the pin; SIGNOFF PASS at both levels (``record`` passing), all 17 own checks, flat setup +0.158 ns, windows 0.936 and 0.947 ns
+     - +0.220
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 213,546
+     - `t34_partition_outputs.rst <t34_partition_outputs.rst>`_

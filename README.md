@@ -32,7 +32,7 @@ the hand-off views ([runs/r33_manifest.txt](runs/r33_manifest.txt)).
 
 The main branch after the release adds the integration and test figures
 from r33 and one flow change, 2a9d16b (the ECO's partition output buffers,
-see Open), which no full run has built yet.
+see Open), which test build t34 passed and no fresh-clone run has built yet.
 
 r32 ([runs/r32_fresh_clone.rst](runs/r32_fresh_clone.rst)), the same command
 on 4fd6cd5, had failed the flat port window (1.030 ns against 1.0 ns) and the
@@ -101,13 +101,12 @@ Open:
   (a 4.2 ns output budget). That pin met setup with 1.21 ns of slew on the
   partition's `sg13g2_buf_1`, driving about 0.2 pF to a repeater 700 um away.
   2a9d16b lets the ECO buffer such outputs at the pin (under 0.3 ns of slack,
-  over 0.5 ns of slew); no full run has built that commit. A test build t34
-  (r33's database copied, rerun from the ECO at 2a9d16b) buffered `u_part0`'s
-  `scan_out[0]` and `scan_out[1]` and `u_part1`'s `scan_out[1]` in its first
-  ECO round, and its last ECO round read +0.092 ns of setup at slow in the
-  ECO's own timing, against +0.071 ns at the same point of r33 (sign-off
-  then read +0.109 ns). t34's antenna passes, sign-off and own checks had not
-  finished when this was written, so 2a9d16b is not yet shown to pass.
+  over 0.5 ns of slew). Test build t34 (r33's build rerun from the top's ECO
+  at 2a9d16b, [runs/t34_partition_outputs.rst](runs/t34_partition_outputs.rst))
+  buffered three outputs and gave SIGNOFF PASS at both levels with all 17 own
+  checks: top setup +0.220 ns (now the band pointer into the packer), flat
+  setup +0.158 ns, hold unchanged. No fresh-clone `make signoff` of that
+  commit has run yet, so these figures are not a release.
 - The strip droop figure rests on a resistive model with no supply
   capacitance and no package; it is an estimate.
 - The flow's final report counts antenna diodes as fanout, and sign-off does
