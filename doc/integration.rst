@@ -379,9 +379,10 @@ input straight through, and the reset pins control the flops during a scan test.
        ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at 0. A core-register write in
        flight is performed whole or not at all. The core domain and its ports go
        on.
-     - A transfer whose address phase falls in the first fabric cycle after the
-       release is taken, with wait states until the rest of the slave has left
-       reset.
+     - A fabric register answers a transfer whose address phase falls in the
+       first fabric cycle after the release with no wait state. A core register
+       answers after wait states, with OKAY once ``CORE_READY`` is valid again,
+       or with ERROR if the core domain is in reset.
 
 Port budgets
 ------------

@@ -110,7 +110,8 @@ Event sequence
 2. The front end converts the crossing and sends two beats to every partition, in
    consecutive cycles, the first with ``adc_first`` = 1. The first beat of an
    accepted trigger arrives between 2 and 16 cycles after the accepting edge.
-   Beat pairs arrive in the order of the triggers, and the pairs of two events may
+   Each partition's pair may come at its own delay within that window. Beat pairs
+   arrive in the order of the triggers, and the pairs of two events may
    follow each other with no gap. The block has no ready signal on the beats.
 3. Each partition reduces the event to clusters and writes them to its banks.
 4. The packer writes the event to the output buffer, and the stream sends it.
@@ -268,9 +269,12 @@ Resource conflicts
      - Cannot happen: the slave holds ``ahb_hreadyout`` at 0 until the transfer
        ends, so the next address phase waits.
    * - a configuration write while events are processed
-     - Takes effect between two cycles of processing. An event whose strips are
-       processed on both sides of the write may use old and new values. Software
-       writes configuration with ``ACQ_ENABLE`` at 0.
+     - Takes effect between two cycles of processing, after the write's address
+       phase and before the end of its response. Only an event whose first beat
+       arrives from N core cycles before that address phase to the end of the
+       response may use old and new values. N is 10 at W = 16 and 32. At W = 8 it
+       is 30, because ``beat_in`` can hold an event's beats for up to 14 cycles.
+       Software writes configuration with ``ACQ_ENABLE`` at 0.
 
 Registers
 ---------
@@ -283,7 +287,11 @@ section "Read HRESP together with HREADY". A write to a read-only register is
 ignored and ends OKAY. IDLE and BUSY transfers end OKAY with no wait.
 
 Fabric registers answer with no wait state. Core registers are reached through the
-clock-domain bridge and answer after wait states (about 6 fabric cycles). While
+clock-domain bridge and answer after 4 to 10 wait states at the rated clocks. A top
+register takes 4 or 5 and a partition register 6 or 7. A transfer right behind
+another core-register transfer waits up to 2 more for the handshake to return to
+idle, and a synchronizer that resolves late adds 1. In the first cycle after the
+fabric reset there are 3 more (see Resets). While
 the core domain is in reset or has just left it (``BRIDGE_STATUS.CORE_READY`` = 0),
 every core register answers ERROR, and a write to it has no effect.
 
@@ -302,12 +310,14 @@ every core register answers ERROR, and a write to it has no effect.
      - RW
      - 0x80808080
      - codes 0 to 3, code k on bits 8k+7 to 8k, driven on ``bias_code[31:0]``
+       from the edge that ends the write
    * - 0x004
      - ``BIAS_CODE1``
      - fabric
      - RW
      - 0x80808080
-     - codes 4 to 7, driven on ``bias_code[63:32]``
+     - codes 4 to 7, driven on ``bias_code[63:32]`` from the edge that ends the
+       write
    * - 0x008
      - ``BRIDGE_STATUS``
      - fabric
@@ -409,8 +419,10 @@ Resets
      - Clears the fabric domain: bias codes to 0x80, AHB-Lite slave idle with
        ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0. A core-register write that
        was in flight is performed whole or not at all. The core domain goes on.
-       A transfer whose address phase is in the first cycle after the release is
-       taken, with wait states until the slave's own logic has left reset.
+       A fabric register answers a transfer whose address phase is in the first
+       cycle after the release with no wait state. A core-register transfer there
+       waits until ``CORE_READY`` is valid again, and is then performed with OKAY,
+       or answered ERROR if the core domain is in reset.
 
 The minimum core reset is longer than the front end's latest beat (16 cycles after
 an accept, plus the second beat), so the beats of a trigger accepted before the

@@ -431,8 +431,8 @@ Scheme
 - The AHB-facing registers of ``ahb_slave`` (address-phase capture,
   ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``) and the bias-DAC codes are
   cleared by ``fab_rst_n`` directly, whose release is synchronous to ``fab_clk``. The rest of the fabric domain uses the
-  synchronized reset, and a data phase that starts before that has released gets
-  wait states.
+  synchronized reset, and a core-register data phase that starts before that has
+  released gets wait states.
 - In ``test_mode`` each ``reset_sync`` passes its input straight through, so the
   reset pins control the flops during scan.
 

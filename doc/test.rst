@@ -511,8 +511,8 @@ Registers
 ~~~~~~~~~
 
 The memory test is run from the registers below. All but ``BRIDGE_STATUS`` are
-core registers, reached through the register bridge. Each access to them waits a
-few fabric cycles (4 to 7 in r27's bench) and is answered with ERROR while
+core registers, reached through the register bridge. Each access to them gets the
+wait states given in the interface note (Registers) and is answered with ERROR while
 ``BRIDGE_STATUS.CORE_READY`` is 0. Only 32-bit accesses are served.
 
 .. list-table::
