@@ -232,6 +232,9 @@ module zsd_top_tb;
   int          throttled_cycles = 0;
   int          back_to_back_pairs = 0;
   longint      done_edge [0:4095];
+  int          done_words [0:4095];
+  longint      done_idle [0:4095];
+  longint      idle_cycles = 0;          // cycles with out_valid at 0 out of reset
   bit          checks_on = 1'b0;
   bit          in_core_reset = 1'b0;
   int          core_resets_seen = 0;
@@ -272,8 +275,11 @@ module zsd_top_tb;
       void'(expect_event.pop_front());
       void'(expect_number.pop_front());
       word_index = 0;
-      if (completed_total < 4096)
+      if (completed_total < 4096) begin
         done_edge[completed_total] = edge_index;
+        done_words[completed_total] = event_length(index);
+        done_idle[completed_total] = idle_cycles;
+      end
       completed_total++;
     end
   endtask
@@ -390,6 +396,8 @@ module zsd_top_tb;
         READY_NEVER:  out_ready = 1'b0;
         default:      out_ready = ($urandom_range(99) < ready_percent);
       endcase
+      if (out_valid !== 1'b1)
+        idle_cycles++;
       if (hold_pending && (out_valid !== 1'b1 || out_data !== held_data))
         fail($sformatf("out_valid or out_data changed before the half word %04h was taken", held_data));
       if (out_valid === 1'b1 && out_ready)
@@ -1620,6 +1628,107 @@ module zsd_top_tb;
     spacing_burst(32, 32, 60, "24-word", 1'b0);
     spacing_burst(16, 16, 60, "6-word", 1'b0);
     check_idle_status();
+    run_drain_rate();
+  endtask
+
+  // DRAIN RATE
+  // Checks events first + 1 to last, which must leave back to back at two
+  // cycles a word, and returns the first miss or an empty string.
+  function automatic string drain_window(input int first, input int last, input string what);
+    longint cycles = done_edge[last] - done_edge[first];
+    longint idle = done_idle[last] - done_idle[first];
+    int words = 0;
+    string problem = "";
+    /*verilator unroll_disable*/ for (int n = first + 1; n <= last; n++) begin
+      longint taken = done_edge[n] - done_edge[n - 1];
+      words += done_words[n];
+      if (problem == "" && taken != 2 * done_words[n])
+        problem = $sformatf("event %0d (%0d words, %s) took %0d cycles on the stream, expected %0d",
+                            n, done_words[n], what, taken, 2 * done_words[n]);
+    end
+    $display("drain_rate: %s, %0d events in %0d cycles, %0d words, %0d idle cycles",
+             what, last - first, cycles, words, idle);
+    if (problem == "" && (idle != 0 || cycles != 2 * words))
+      problem = $sformatf("%0d idle cycles with %s", idle, what);
+    return problem;
+  endfunction
+
+  task automatic wait_completed(input int count, input int limit_cycles);
+    /*verilator unroll_disable*/ for (int i = 0; i < limit_cycles && completed_total < count; i++) @(posedge core_clk);
+    if (completed_total < count)
+      fail($sformatf("only %0d of %0d events received", completed_total, count));
+  endtask
+
+  // Runs after the spacing bursts with the stream idle, so events are counted
+  // from the first one of this case.
+  task automatic run_drain_rate();
+    localparam int MIXED_EVENTS = 96;
+    localparam int WINDOW_EVENTS = 100;
+    logic [31:0] status;
+    int polls = 0;
+    int base;
+    int full_first;
+    int full_last;
+    int accepted_before;
+    int accepted_in_window;
+    string problem;
+    string full_problem;
+    string draining_problem;
+
+    set_acquisition(1'b0);
+    load_case("drain");
+    apply_config(0);
+    set_acquisition(1'b1);
+    ready_mode = READY_ALWAYS;
+    beat_mode = BEAT_RANDOM;
+    base = completed_total;
+
+    // MIXED 6-WORD AND 8-WORD EVENTS
+    // Triggers at the minimum spacing outrun the stream from the start, so the
+    // events from the 16th on are measured with a backlog behind them.
+    offer(0, 32, MIXED_EVENTS, 0, 0);
+    wait_accepted(MIXED_EVENTS * 10);
+    offer(32, 16, 4000, 0, 0);
+    wait_completed(base + MIXED_EVENTS, MIXED_EVENTS * 40);
+    problem = drain_window(base + 16, base + MIXED_EVENTS - 1, "6 and 8 words mixed");
+
+    // FULL TRIGGER QUEUE
+    do begin
+      reg_read(STATUS, status);
+      if (status[16:8] > 9'd256 || status[0])
+        fail($sformatf("STATUS reads %08h with trig_valid held at 1", status));
+      polls++;
+    end while (status !== {15'd0, 9'd256, 8'd0} && polls < 200);
+    if (status !== {15'd0, 9'd256, 8'd0})
+      fail($sformatf("trigger queue not full after %0d STATUS reads (%08h)", polls, status));
+
+    // With the queue full a trigger is accepted only after an event leaves, so
+    // accepts follow the stream.
+    wait_completed(base + MIXED_EVENTS + 1, 1000);
+    full_first = completed_total - 1;
+    full_last = full_first + WINDOW_EVENTS;
+    accepted_before = accepted_total;
+    wait_completed(full_last + 1, WINDOW_EVENTS * 40);
+    accepted_in_window = accepted_total - accepted_before;
+    stop_source();
+    full_problem = drain_window(full_first, full_last, "6 words, queue full");
+    $display("drain_rate: %0d triggers accepted while %0d events left with the queue full",
+             accepted_in_window, WINDOW_EVENTS);
+    if (full_problem == "" && (accepted_in_window < WINDOW_EVENTS - 2 || accepted_in_window > WINDOW_EVENTS + 2))
+      full_problem = $sformatf("%0d triggers accepted while %0d events left with the queue full",
+                               accepted_in_window, WINDOW_EVENTS);
+
+    // EMPTYING THE QUEUE
+    wait_drained(300 * 40);
+    draining_problem = drain_window(full_last, completed_total - 1, "6 words, queue emptying");
+    check_idle_status();
+
+    if (problem == "")
+      problem = full_problem;
+    if (problem == "")
+      problem = draining_problem;
+    if (problem != "")
+      fail({"drain rate not met: ", problem});
   endtask
 
   // CLOCK GENERATION AND RUN SELECTION
