@@ -366,7 +366,11 @@ A 24-word event is 48 half words, so it takes 48 cycles on the stream with
 every write slot. The packer reads the partitions at up to one word a cycle into an
 eight-word staging FIFO, twice the write rate. It uses the spare reads to fetch the
 next event's queue entry and partition headers while it still writes the current
-event. A write slot lost at an event boundary would stretch the event to 50
+event. Collecting an event (the queue entry, four header reads over the six-edge
+read path and the booking edge) takes 12 cycles, as long as the drain of the
+smallest event of 6 words. The writer therefore takes each event header from a
+one-entry hold, and the packer starts collecting the next event as soon as it has
+handed one over. A write slot lost at an event boundary would stretch the event to 50
 cycles, because the port has no spare slots to catch up.
 
 Memory test

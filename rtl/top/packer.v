@@ -55,11 +55,15 @@ module packer (
   reg  [23:0] next_length;      // segment length per partition
   reg         next_header_valid;
   reg         next_segment_valid;
+  reg  [31:0] held_header0;     // header of the event the writer takes next
+  reg  [7:0]  held_words;
+  reg         held_valid;
   reg  [3:0]  header_ready;
   reg         header_issue;
   reg  [1:0]  header_part;
   wire        planner_start;
   wire        planner_done;
+  wire        hand_header;
   wire        take_header;
   wire        take_segment;
 
@@ -178,13 +182,14 @@ module packer (
   end
 
   // PLANNER
-  // The next collection starts at the edge that hands the last one over,
-  // and a collection completes at the edge that books its last header
-  // return. Both save a cycle for the smallest events, whose header and
-  // data fetch outlasts their drain.
-  assign take_header   = write_slot & (write_state == WRITE_HEADER0) & next_header_valid;
+  // The planner hands each event header to a one-entry hold and starts the
+  // next collection at the same edge, so that it collects one event ahead of
+  // the writer. Collecting takes 12 cycles, as long as the drain of the
+  // smallest event, so it must never wait for the writer to start an event.
+  assign take_header   = write_slot & (write_state == WRITE_HEADER0) & held_valid;
+  assign hand_header   = next_header_valid & (~held_valid | take_header);
   assign take_segment  = ~issue_active & next_segment_valid;
-  assign planner_start = ~collecting & (~next_header_valid | take_header) & (~next_segment_valid | take_segment);
+  assign planner_start = ~collecting & (~next_header_valid | hand_header) & (~next_segment_valid | take_segment);
   assign planner_done  = collecting & got_entry & (&(header_back | ({3'd0, header_return} << header_return_part)));
 
   always @(posedge clk or negedge rst_n) begin
@@ -241,7 +246,7 @@ module packer (
         next_segment_valid <= 1'b1;
       end
 
-      if (take_header) begin
+      if (hand_header) begin
         next_header_valid <= 1'b0;
       end
       if (take_segment) begin
@@ -253,6 +258,25 @@ module packer (
   always @(posedge clk) begin
     if (queue_stage2) begin
       next_header0 <= queue_rdata;
+    end
+  end
+
+  // HEADER HOLD
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_words <= 8'd0;
+    end else if (hand_header) begin
+      held_valid <= 1'b1;
+      held_words <= next_words;
+    end else if (take_header) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (hand_header) begin
+      held_header0 <= next_header0;
     end
   end
 
@@ -417,7 +441,7 @@ module packer (
           WRITE_HEADER0: begin
             if (take_header) begin
               buf_wr_en   <= 1'b1;
-              words_left  <= next_words;
+              words_left  <= held_words;
               write_state <= WRITE_HEADER1;
             end
           end
@@ -442,7 +466,7 @@ module packer (
   always @(posedge clk) begin
     if (write_slot) begin
       case (write_state)
-        WRITE_HEADER0: buf_wr_data <= next_header0;
+        WRITE_HEADER0: buf_wr_data <= held_header0;
         WRITE_HEADER1: buf_wr_data <= {8'hA5, 16'h0000, words_left + 8'd2};
         default: buf_wr_data <= fifo_word[fifo_head];
       endcase
