@@ -30,23 +30,31 @@ the hand-off views ([runs/r33_manifest.txt](runs/r33_manifest.txt)).
   0.927 ns).
 - `signoff run ... --release` on r33's build: SIGNOFF PASS at both levels.
 
-The main branch after the release adds the integration and test figures
-from r33 and one flow change, 2a9d16b (the ECO's partition output buffers,
-see Open), which test build t34 passed and no fresh-clone run has built yet.
+The main branch after the release changes the top's RTL. 1169693 gives the
+packer a one-entry hold for event headers, so that it collects the next event
+while the writer still writes the current one. Before it, events with every
+partition empty (6 words) left one per 16 cycles instead of the drain's 12.
+`+test=spacing` now measures that rate (0ecb48c) and fails without the change.
+Main also carries one flow change, 2a9d16b (the ECO's partition output
+buffers, see Open), and corrected interface documents. The layout figures
+below are r33's, made from the RTL before 1169693. Run r35 (`make signoff` of
+1169693) is in progress.
 
 r32 ([runs/r32_fresh_clone.rst](runs/r32_fresh_clone.rst)), the same command
 on 4fd6cd5, had failed the flat port window (1.030 ns against 1.0 ns) and the
 top's `record` on its wire length; 1a604ca gives the partitions' clock trims a
 finer step and carries r32's recorded figures.
 
-The RTL is frozen at commit 1c2f443; one change after it (bf0531d, simulation
-checks only) names its reason, r13's gate-level stop.
+The RTL is frozen at commit 1c2f443. Two changes after it name their reasons:
+bf0531d (simulation checks only) r13's gate-level stop, and 1169693 (the
+packer's header hold) the failing drain-rate windows of `+test=spacing`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.109 ns (goal +0.1 ns), on `u_part0`'s `scan_out[1]` to its port; flat +0.075 ns on the same path | r33 |
 | Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.065 ns; flat +0.037 ns | r33 |
 | Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload`, r33 sign-off |
+| Sustained rate, smallest events | set by the drain, 12 cycles per 6-word event | 12 cycles per 6-word event, no idle cycle over 100 events with the trigger queue full; a mix of 6-word and 8-word events at 2 cycles a word | bench `+test=spacing` on the RTL of 1169693 (`signoff run --only bench`) |
 | Memory test, all 10 memories | pass within 20,000 cycles | pass, `trig_ready` back 10,258 cycles after the `BIST_CONTROL` write (`DONE` read at 10,282); also in gate-level simulation of both levels; `+test=bist_fault` finds a fault on each background | bench, r26, r33 sign-off `gatesim` |
 | Cells, whole block | about 75,000 (16,000 a partition, 11,000 top) | 79,998 logic cells after synthesis (18,474 a partition, 6,102 top, sign-off's `all_levels_cells`); 100,633 standard cells at placement (22,978 a partition, 8,721 top); 115,752 at the end with the tree, repair and antenna diodes (26,169 a partition, 11,076 top); fill, taps and macros not counted | r33 |
 | Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r33 |
@@ -96,6 +104,8 @@ Closed:
 
 Open:
 
+- The packer change (1169693) is not yet laid out or signed off. The layout,
+  timing and sign-off figures in this file are of the RTL before it (r33).
 - The top's setup margin over its goal is small: +0.109 ns at sign-off and
   +0.075 ns in flat timing, on `u_part0`'s `scan_out[1]` to its port in `func`
   (a 4.2 ns output budget). That pin met setup with 1.21 ns of slew on the
