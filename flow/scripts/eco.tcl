@@ -19,7 +19,7 @@ source $::env(SCRIPTS)/open.tcl
 source $::env(SCRIPTS)/setup_repair.tcl
 source $::env(SCRIPTS)/clock_balance.tcl
 foreach {name default} {ECO_TRIM_ROUNDS 0 ECO_TRIM_TOLERANCE 0.05 PARTITION_TRIM {} PARTITION_LEAD {}
-    SHIFT_BALANCE {} ECO_ROUTING_ADJUSTMENTS {}} {
+    SHIFT_BALANCE {}} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -28,13 +28,6 @@ foreach {name default} {ECO_TRIM_ROUNDS 0 ECO_TRIM_TOLERANCE 0.05 PARTITION_TRIM
 set_dont_use $::env(DONT_USE_CELLS)
 set report_dir $::env(BUILD_DIR)/reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# Without the global route's layer adjustments, r35's ECO routed nets on
-# TopMetal1 beside the VSS straps, and detailed routing left three spacing
-# misses there that it could not clear in 64 iterations.
-foreach {layer adjustment} $::env(ECO_ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Each round reads the extraction of its input database; the first round's
 # was made before the session opened.

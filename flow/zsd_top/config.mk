@@ -195,9 +195,6 @@ export ANTENNA_GUARD_MASTERS = zsd_part
 # and hold +0.039 ns at fast, with no antenna miss. Each round's detailed
 # routing runs over the whole die, about 45 minutes at 8 threads.
 export ECO_ROUNDS       = 3
-# The ECO's global routes take the same layer adjustments, so that its
-# reroutes keep off TopMetal1 over u_out_buf as the first route does (r35).
-export ECO_ROUTING_ADJUSTMENTS = $(ROUTING_ADJUSTMENTS)
 # The trim pairs and the shift chain are sized in the first two rounds, and
 # the third reads their rerouted nets.
 export ECO_TRIM_ROUNDS    = 2

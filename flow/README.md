@@ -198,11 +198,7 @@ pin (`ECO_PARTITION_OUTPUT`), because a partition drives its outputs through a
 `sg13g2_buf_1` and the first repeater of a long net can stand far off. Up to
 r33 only outputs that missed setup were buffered, and r33's worst path at the
 top, `u_part0`'s `scan_out[1]` to its port (+0.109 ns), met setup with 1.21 ns
-of slew at the partition's pin. The ECO's global routes take the layer
-adjustments of `ECO_ROUTING_ADJUSTMENTS`, in the top the same as the first
-global route's. Without them r35's ECO routed nets on TopMetal1 over
-`u_out_buf`, beside the VSS straps, and detailed routing left three spacing
-misses there after 64 iterations.
+of slew at the partition's pin.
 
 After the last round, the antennas that its routing left are repaired in up
 to `ANTENNA_ROUNDS` more rounds of diodes: a round that finds no timing or
