@@ -449,3 +449,13 @@ and detailed routing.
      - 0
      - 213,546
      - `t34_partition_outputs.rst <t34_partition_outputs.rst>`_
+   * - r35
+     - both
+     - ``make signoff`` of 1169693 (packer header hold), partition built at 4e5a95c in the same clone: partition SIGNOFF PASS (31 checks); the top stopped in its ECO, whose routing stayed at 1 to 3 TopMetal1 spacing misses over ``u_out_buf`` (setup and hold at global route, before the ECO)
+     - +0.164
+     - 0
+     - -0.276
+     - 0
+     - 3
+     - 
+     - `r35_packer_hold.rst <r35_packer_hold.rst>`_

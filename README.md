@@ -37,8 +37,10 @@ partition empty (6 words) left one per 16 cycles instead of the drain's 12.
 `+test=spacing` now measures that rate (0ecb48c) and fails without the change.
 Main also carries one flow change, 2a9d16b (the ECO's partition output
 buffers, see Open), and corrected interface documents. The layout figures
-below are r33's, made from the RTL before 1169693. Run r35 (`make signoff` of
-1169693) is in progress.
+below are r33's, made from the RTL before 1169693. Main is not signed off:
+run r35 ([runs/r35_packer_hold.rst](runs/r35_packer_hold.rst)) gave SIGNOFF
+PASS at `zsd_part` but stopped in the top's ECO, whose routing left TopMetal1
+spacing misses (see Open). Release 1.0 below is of the RTL before the change.
 
 r32 ([runs/r32_fresh_clone.rst](runs/r32_fresh_clone.rst)), the same command
 on 4fd6cd5, had failed the flat port window (1.030 ns against 1.0 ns) and the
@@ -83,10 +85,10 @@ first synthesis), and the top's estimate is corrected to its measured size.
 Closed:
 
 - Specification, interface note, design review table, reference model and
-  testbench. All twelve bench runs pass on the RTL and on both netlists of each
-  level, and coverage and mutants are over their bars. `.ci/run` passed in a
-  fresh clone of a41c786 with an empty HOME (11 passed, 0 failed, at
-  `NUM_CORES=4`).
+  testbench. All twelve bench runs pass on the RTL of 1169693 (and on both
+  netlists of each level in r33, before it), and coverage and mutants are over
+  their bars. `.ci/run` passed in a fresh clone of a04f07e with an empty HOME
+  (11 passed, 0 failed, at `NUM_CORES=4`).
 - SIGNOFF PASS at both levels in one `make signoff` from a fresh clone of one
   commit (r33, 1a604ca), with every own check passing and flat timing closed
   in every mode; the top's goal of +0.1 ns setup met (+0.109 ns).
@@ -104,8 +106,15 @@ Closed:
 
 Open:
 
-- The packer change (1169693) is not yet laid out or signed off. The layout,
-  timing and sign-off figures in this file are of the RTL before it (r33).
+- The packer change (1169693) is not laid out or signed off at the top. The
+  layout, timing and sign-off figures in this file are of the RTL before it
+  (r33). In r35 the top's ECO rerouted 842 nets, and detailed routing then
+  stayed at one to three TopMetal1 spacing misses over `u_out_buf` (a wire
+  1.58 um from a VSS strap, rule 1.64 um, off the track grid) through 64
+  iterations. Giving the ECO the first route's layer adjustments changed
+  nothing (reverted), and limiting its layers to Metal5 is refused by the
+  router. The partition's sign-off passed in the same run. The gate-level
+  bench runs of 1169693 have not run.
 - The top's setup margin over its goal is small: +0.109 ns at sign-off and
   +0.075 ns in flat timing, on `u_part0`'s `scan_out[1]` to its port in `func`
   (a 4.2 ns output budget). That pin met setup with 1.21 ns of slew on the
@@ -124,7 +133,9 @@ Open:
   list none.
 - Mutant survivors that no run at the ports can show, listed with their
   reasons in r26: in r33's top draws `bist_seq.v:122` and `reg_bridge.v:183`
-  ("all") and `packer.v:312` and `cluster_find.v:94` ("control").
+  ("all") and `packer.v:312` and `cluster_find.v:94` ("control"). On the RTL
+  of 1169693 the top's draws leave `bist_seq.v:122`, `packer.v:336` (the same
+  line, moved) and `cluster_find.v:94`.
 - No ATPG pattern set or fault coverage figure is produced (doc/test.rst).
 
 ## Release 1.0
