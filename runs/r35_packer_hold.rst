@@ -117,14 +117,22 @@ Attempts
        TopMetal1 (net8980, net9997) and 4 on Metal4 (``queue_men`` against
        VSS). Routed again from their guides, the five nets began at 97
        violations and rose to 145 in 8 iterations, so the run was stopped.
+   * - x37, x38
+     - test builds from global route, with TopMetal1 (x38), and Metal4 as
+       well (x37), at zero capacity over ``u_out_buf``
+     - both stopped in global route with the same congestion, 140 overflows
+       (Metal2 49, Metal3 36, Metal4 49, Metal5 5, TopMetal1 1), TopMetal1
+       use down from 7.55% to 1.94%. The vertical traffic of the right column
+       needs TopMetal1 over the macro.
 
 Every miss of the ECO's routing lies over ``u_out_buf``, where the first
 global route already takes TopMetal1 down by half for the same reason. Each
-ECO route that stays stuck runs all 64 iterations, about 40 minutes. The next
-attempt should keep the ECO's rerouted nets from crossing the macro, for
-example with a routing blockage over ``u_out_buf`` on the layers that the
-first route leaves to its straps, which needs the top rebuilt from global
-route.
+ECO route that stays stuck runs all 64 iterations, about 40 minutes. Keeping all
+signal wires off TopMetal1 there congests the right column (x37, x38). The
+misses lie next to the VSS straps, whose offset to the TopMetal1 tracks
+changes from strap to strap, so the next attempts are to place the straps
+over ``u_out_buf`` on the track grid's phase, or to route the ECO's nets over
+the macro only on tracks that keep 1.64 um from every strap.
 
 Not checked
 -----------
