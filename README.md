@@ -113,8 +113,10 @@ Open:
   1.58 um from a VSS strap, rule 1.64 um, off the track grid) through 64
   iterations. Giving the ECO the first route's layer adjustments changed
   nothing (reverted), and limiting its layers to Metal5 is refused by the
-  router. The partition's sign-off passed in the same run. The gate-level
-  bench runs of 1169693 have not run.
+  router. Routing the stuck nets again made it worse, and keeping signals off
+  TopMetal1 over the macro congests global route (140 overflows). The
+  partition's sign-off passed in the same run. The gate-level bench runs of
+  1169693 have not run.
 - The top's setup margin over its goal is small: +0.109 ns at sign-off and
   +0.075 ns in flat timing, on `u_part0`'s `scan_out[1]` to its port in `func`
   (a 4.2 ns output budget). That pin met setup with 1.21 ns of slew on the
