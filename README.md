@@ -87,7 +87,7 @@ Closed:
 - Specification, interface note, design review table, reference model and
   testbench. All twelve bench runs pass on the RTL of 1169693 (and on both
   netlists of each level in r33, before it), and coverage and mutants are over
-  their bars. `.ci/run` passed in a fresh clone of a04f07e with an empty HOME
+  their bars. `.ci/run` passed in a fresh clone of bf45c89 with an empty HOME
   (11 passed, 0 failed, at `NUM_CORES=4`).
 - SIGNOFF PASS at both levels in one `make signoff` from a fresh clone of one
   commit (r33, 1a604ca), with every own check passing and flat timing closed
