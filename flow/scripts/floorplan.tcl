@@ -14,7 +14,13 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 tracks stand 3.28 um apart, its minimum width and spacing
+# (1.64 um each), so that wires on neighbouring tracks keep the spacing rule.
+# At the technology LEF's pitch of 2.28 um they stand 0.64 um apart: the
+# router then works with tracks that it may not fill side by side, and in
+# r35 the top's ECO routing stayed at TopMetal1 spacing misses over u_out_buf
+# through all 64 iterations. Only the top routes on TopMetal1.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

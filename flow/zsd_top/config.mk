@@ -159,9 +159,12 @@ export PARTITION_LEAD       = zsd_part core_clk 0.5
 export CLOCK_WIRE_RC        = 0.666E-03 0.106E-03
 
 # ROUTING
-# TopMetal1 is taken down by half, because the router could not keep its
-# wires over u_out_buf apart at 0.15 (200 markers there).
-export ROUTING_ADJUSTMENTS   = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5
+# TopMetal1 keeps the global capacity that it had at 0.5 on the former tracks
+# 2.28 um apart (0.72 / 3.28 um = 0.5 / 2.28 um): on those tracks the router
+# could not keep its wires over u_out_buf apart at 0.15 (200 markers there),
+# and the right column needs TopMetal1 over the macro (r35's x37 and x38, with
+# none there: 140 overflows).
+export ROUTING_ADJUSTMENTS   = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.28
 # Repair at global route aims this far past the limits, which the extracted
 # wires take back (slack in ns, slew and load in percent).
 export ROUTE_SETUP_MARGIN    = 0.2
