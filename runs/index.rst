@@ -459,3 +459,13 @@ and detailed routing.
      - 3
      - 
      - `r35_packer_hold.rst <r35_packer_hold.rst>`_
+   * - r36
+     - both
+     - ``make signoff`` in one piece, fresh clone of 353b874 (TopMetal1 tracks at 3.28 um, the packer's header hold; 1 h 37 min): partition SIGNOFF PASS (31 checks); top SIGNOFF FAIL with 31 checks passing and ``record`` failing on synthesized cells (+3.1%) and wire length (-2.6%), then recorded with ``--record``; all 17 own checks pass, flat windows 0.907 and 0.917 ns; the top's ECO routed clean in 4 iterations
+     - +0.222
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 211,327
+     - `r36_topmetal1_tracks.rst <r36_topmetal1_tracks.rst>`_
