@@ -8,7 +8,7 @@ top (`zsd_top`) queues the triggers, packs the events in trigger order into a
 512x32 output buffer, streams them as 16-bit words, and holds the AHB-Lite
 register slave, the memory test sequencer and the scan and clock controls.
 
-![Top level after routing (r33), partitions shown as their abstracts](doc/images/zsd_top_routed.png)
+![Top level after routing (r36), partitions shown as their abstracts](doc/images/zsd_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, word formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -16,36 +16,40 @@ architecture is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.0 is commit 1a604ca, built by r33
-([runs/r33_release.rst](runs/r33_release.rst)): `make -j2 -k signoff
-NUM_CORES=7 SIGNOFF_THREADS=3` in a fresh clone of 1a604ca on an empty build,
-2 h 42 min, exit status 0. It rebuilt both levels from the sources and wrote
-the hand-off views ([runs/r33_manifest.txt](runs/r33_manifest.txt)).
+Run r36 ([runs/r36_topmetal1_tracks.rst](runs/r36_topmetal1_tracks.rst)),
+`make -j2 -k signoff NUM_CORES=7 SIGNOFF_THREADS=3` in a fresh clone of
+353b874 on an empty build (1 h 37 min), passed every check at both levels but
+the top's `record`, which passed once the top's figures were recorded from the
+same run. d5a0335 carries those figures, r36's record and the layout picture,
+and its sources build the same layout as 353b874. Main is signed off in one
+`make signoff` only when the release run r37 of d5a0335 passes.
 
-- `zsd_part`: SIGNOFF PASS, 31 checks.
-- `zsd_top`: SIGNOFF PASS, 32 checks, `record` among them (against the figures
-  recorded from r32). `signoff/pending` does not exist.
+- `zsd_part`: SIGNOFF PASS, 31 checks; also with `--release` on r36's build.
+- `zsd_top`: every check but `record` passed in the `make signoff` run.
+  `record` failed on the top's synthesized cells (+3.1%, the packer's header
+  hold) and wire length (-2.6%, the new TopMetal1 tracks). `signoff run
+  signoff/zsd_top.toml --record` on r36's build then gave SIGNOFF PASS
+  (31 checks) and wrote those figures to runs/signoff.csv.
 - Own checks: `own-checks: all 17 passed`, flat timing across both levels
-  among them, in `func`, `bist` and `shift` (port window 0.916 ns, shift window
-  0.927 ns).
-- `signoff run ... --release` on r33's build: SIGNOFF PASS at both levels.
+  among them, in `func`, `bist` and `shift` (port window 0.907 ns, shift window
+  0.917 ns).
+- Release run r37, `make signoff` in a fresh clone of d5a0335, is under way.
+  Its result and the `--release` runs on its build are not in this file yet.
 
-The main branch after the release changes the top's RTL. 1169693 gives the
-packer a one-entry hold for event headers, so that it collects the next event
-while the writer still writes the current one. Before it, events with every
-partition empty (6 words) left one per 16 cycles instead of the drain's 12.
-`+test=spacing` now measures that rate (0ecb48c) and fails without the change.
-Main also carries one flow change, 2a9d16b (the ECO's partition output
-buffers, see Open), and corrected interface documents. The layout figures
-below are r33's, made from the RTL before 1169693. Main is not signed off:
-run r35 ([runs/r35_packer_hold.rst](runs/r35_packer_hold.rst)) gave SIGNOFF
-PASS at `zsd_part` but stopped in the top's ECO, whose routing left TopMetal1
-spacing misses (see Open). Release 1.0 below is of the RTL before the change.
+This lays out 1169693, which gives the packer a one-entry hold for event
+headers, so that it collects the next event while the writer still writes the
+current one. Before it, events with every partition empty (6 words) left one
+per 16 cycles instead of the drain's 12. `+test=spacing` measures that rate
+(0ecb48c) and fails without the change. Its first layout, r35
+([runs/r35_packer_hold.rst](runs/r35_packer_hold.rst)), stopped in the top's
+ECO at TopMetal1 spacing misses that detailed routing could not clear.
+353b874 puts the TopMetal1 tracks 3.28 um apart, the layer's width plus
+spacing, where the technology LEF's 2.28 um left neighbouring tracks 0.64 um
+apart. The top's ECO then routed clean in four iterations. r36 also carries
+2a9d16b, the ECO's buffers at partition outputs with little setup slack and
+high slew, which were first tried in test build t34.
 
-r32 ([runs/r32_fresh_clone.rst](runs/r32_fresh_clone.rst)), the same command
-on 4fd6cd5, had failed the flat port window (1.030 ns against 1.0 ns) and the
-top's `record` on its wire length; 1a604ca gives the partitions' clock trims a
-finer step and carries r32's recorded figures.
+Release 1.0 (1a604ca, r33, below) is of the RTL before 1169693.
 
 The RTL is frozen at commit 1c2f443. Two changes after it name their reasons:
 bf0531d (simulation checks only) r13's gate-level stop, and 1169693 (the
@@ -53,27 +57,27 @@ packer's header hold) the failing drain-rate windows of `+test=spacing`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.140 ns; top +0.109 ns (goal +0.1 ns), on `u_part0`'s `scan_out[1]` to its port; flat +0.075 ns on the same path | r33 |
-| Hold, every mode and corner | >= 0 | partition +0.037 ns; top +0.065 ns; flat +0.037 ns | r33 |
-| Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload`, r33 sign-off |
-| Sustained rate, smallest events | set by the drain, 12 cycles per 6-word event | 12 cycles per 6-word event, no idle cycle over 100 events with the trigger queue full; a mix of 6-word and 8-word events at 2 cycles a word | bench `+test=spacing` on the RTL of 1169693 (`signoff run --only bench`) |
-| Memory test, all 10 memories | pass within 20,000 cycles | pass, `trig_ready` back 10,258 cycles after the `BIST_CONTROL` write (`DONE` read at 10,282); also in gate-level simulation of both levels; `+test=bist_fault` finds a fault on each background | bench, r26, r33 sign-off `gatesim` |
-| Cells, whole block | about 75,000 (16,000 a partition, 11,000 top) | 79,998 logic cells after synthesis (18,474 a partition, 6,102 top, sign-off's `all_levels_cells`); 100,633 standard cells at placement (22,978 a partition, 8,721 top); 115,752 at the end with the tree, repair and antenna diodes (26,169 a partition, 11,076 top); fill, taps and macros not counted | r33 |
-| Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r33 |
-| Top size | about 11,000 cells, corrected to 6,300 | about 6,300 (Yosys count, r01; 6,242 in CI), 6,657 synthesized, 8,721 placed with the 520 strip buffers | r01, r33 |
-| Utilization | 52% partition, 50% top | partition 52.7%, top 48.1% with the ADC row (50.4% without) at placement | floorplan check, r32, r33 |
-| Outline | about 5:1, notch of a fifth each way; die area at most 1,170,000 um2 (partition) and 6,620,000 um2 (top) | partition 1,286 x 893 um (1,148,398 um2); top 5,690.2 x 1,150.14 um (6,544,527 um2), notch 1,138.0 x 230.0 um; sign-off `goals` pass | r32, r33 |
-| Static IR drop | 1% a level | partition 0.050%; top 0.391% (`VDD`, 4.69 mV) | r33 |
+| Core clock, slow corner | 8.333 ns, setup slack >= 0 | partition +0.167 ns; top +0.222 ns (goal +0.1 ns), on `u_part1`'s `scan_out[1]` to `scan_out[7]`; flat +0.125 ns | r36 |
+| Hold, every mode and corner | >= 0 | partition +0.042 ns; top +0.007 ns (`u_part1/cfg_rdata[9]` into the configuration band, fast); flat +0.033 ns | r36 |
+| Sustained rate, 24-word events | <= 48 cycles per event | 48 | bench `+test=workload`, r36 sign-off |
+| Sustained rate, smallest events | set by the drain, 12 cycles per 6-word event | 12 cycles per 6-word event, no idle cycle over 100 events with the trigger queue full; a mix of 6-word and 8-word events at 2 cycles a word | bench `+test=spacing`, r36 sign-off (RTL and both netlists of each level) |
+| Memory test, all 10 memories | pass within 20,000 cycles | pass, `trig_ready` back 10,258 cycles after the `BIST_CONTROL` write (`DONE` read at 10,282); also in gate-level simulation of both levels; `+test=bist_fault` finds a fault on each background | bench, r26, r36 sign-off `gatesim` |
+| Cells, whole block | about 75,000 (16,000 a partition, 11,000 top) | 80,198 logic cells after synthesis (18,474 a partition, 6,302 top, sign-off's `all_levels_cells`); 100,828 standard cells at placement (22,978 a partition, 8,916 top); 115,539 at the end with the tree, repair and antenna diodes (26,169 a partition, 10,863 top); fill, taps and macros not counted | r36 |
+| Partition size | about 16,000 cells | 16,070 (Yosys count), 19,926 synthesized in the flow | r01, r36 |
+| Top size | about 11,000 cells, corrected to 6,300 | about 6,300 (Yosys count, r01), 6,863 synthesized with the packer's header hold, 8,916 placed with the 520 strip buffers | r01, r36 |
+| Utilization | 52% partition, 50% top | partition 52.7%, top 49.1% at placement | floorplan check, r36 |
+| Outline | about 5:1, notch of a fifth each way; die area at most 1,170,000 um2 (partition) and 6,620,000 um2 (top) | partition 1,286 x 893 um (1,148,398 um2); top 5,690.2 x 1,150.14 um (6,544,527 um2), notch 1,138.0 x 230.0 um; sign-off `goals` pass | r36 |
+| Static IR drop | 1% a level | partition 0.050%; top 0.254% (`VDD`, 3.04 mV) | r36 |
 | ADC strip droop | not specified | at most 25.3% for under 400 ps at slow, 60 ps more strip buffer delay against 1.09 ns of ADC budget left (estimate, no supply capacitance modelled) | `make strip-droop`, r32 partition view |
-| Coverage | 90% lines and branches | top 99.9% of lines and 99.6% of branches, partition 99.8% and 99.2% | r33 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 20 of 20, with faulty RAM models in `+test=bist_fault` (the top's "all" draw varies from run to run; r32 caught 29 of 30) | r26, r33 sign-off |
-| DRC, LVS | clean | clean at both levels | r32, r33 |
-| Port buffers | a buffer or pad at each switching port | sign-off `electrical` passes at both levels | r32, r33 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r32, r33 |
-| Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | sign-off's `antenna` passes; `make strict-antenna` passes at both levels | r32, r33 |
-| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (22,968 flops, 1,676 of them the top's), 888 shift cycles a pattern | `make scan-shift-top`, r32, r33 |
-| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.075 ns, hold +0.120 ns (slow) and +0.037 ns (fast) in every mode; port window 0.916 ns; shift window 0.927 ns | `make flat-timing`, r33 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (31 checks); top PASS (32 checks) in `make signoff` | r33 |
+| Coverage | 90% lines and branches | top 99.9% of lines and 99.6% of branches, partition 99.8% and 99.2% | r36 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, partition 29 of 30 and 20 of 20, with faulty RAM models in `+test=bist_fault` (the top's "all" draw varies from run to run; r33 caught 28 of 30) | r26, r36 sign-off |
+| DRC, LVS | clean | clean at both levels | r36 |
+| Port buffers | a buffer or pad at each switching port | sign-off `electrical` passes at both levels | r36 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `make tm2-spacing`, r36 |
+| Antennas behind partition pins | the kit's cumulative ratio (200), counting only diffusion that the metals so far join; up to 1.1 times it listed | sign-off's `antenna` passes; `make strict-antenna` passes at both levels | r36 |
+| Scan | every chain shifts | 6 partition chains (5,323 flops); at the top 30 chains, 24 through the partitions and 6 of its own (23,009 flops, 1,717 of them the top's), 888 shift cycles a pattern | `make scan-shift-top`, r36 |
+| Flat timing | setup and hold met; windows port 1.0 ns, shift 1.2 ns | setup +0.125 ns, hold +0.123 ns (slow) and +0.033 ns (fast) in every mode; port window 0.907 ns; shift window 0.917 ns | `make flat-timing`, r36 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (31 checks); top 31 checks passing and `record` failing on two figures that the changes moved, then PASS (31 checks) with `--record` | r36 |
 
 The cell counts follow sign-off: `logic_cells` after synthesis, and
 `placed_cells` (standard cells and antenna diodes; no fill, taps or macros)
@@ -85,59 +89,49 @@ first synthesis), and the top's estimate is corrected to its measured size.
 Closed:
 
 - Specification, interface note, design review table, reference model and
-  testbench. All twelve bench runs pass on the RTL of 1169693 (and on both
-  netlists of each level in r33, before it), and coverage and mutants are over
-  their bars. `.ci/run` passed in a fresh clone of bf45c89 with an empty HOME
-  (11 passed, 0 failed, at `NUM_CORES=4`).
-- SIGNOFF PASS at both levels in one `make signoff` from a fresh clone of one
-  commit (r33, 1a604ca), with every own check passing and flat timing closed
-  in every mode; the top's goal of +0.1 ns setup met (+0.109 ns).
+  testbench. All twelve bench runs pass on the RTL of 1169693 and on both
+  netlists of each level (r36 sign-off `bench` and `gatesim`), and coverage
+  and mutants are over their bars. `.ci/run` passed in a fresh clone of
+  bf45c89 with an empty HOME (11 passed, 0 failed, at `NUM_CORES=4`).
+- The packer's drain rate: one 6-word event every 12 cycles with `out_valid`
+  held at 1, laid out and signed off in r36.
+- SIGNOFF PASS at both levels from one `make signoff` in a fresh clone (r36,
+  353b874), with the top's `record` written from that run, every own check
+  passing and flat timing closed in every mode. The top's goal of +0.1 ns
+  setup is met (+0.222 ns).
 - Both levels placed, routed and streamed to GDS with scan chains and clock
   trees, an ECO stage on the extracted routed database, two antenna passes
   against the strict deck, and hand-off views (GDS, LEF with the L as OVERLAP
   shapes, Liberty per corner, netlist, SPEF per corner, SDC per mode).
+- The partition outputs with little setup slack and high slew are buffered at
+  their pins by the ECO (2a9d16b, first tried in t34,
+  [runs/t34_partition_outputs.rst](runs/t34_partition_outputs.rst)). In r36
+  it buffered `u_part0`'s `scan_out[0]` to `[2]`.
 - A buffer of the top's own at each ADC port, in the ADC strip, with the
   strip's supply joined to the grid; its droop estimated (design review A7).
 - Integration notes (doc/integration.rst) and test description
-  (doc/test.rst), with figures from the release run r33; pin-order tables held
-  by `[[rebuilt]]`.
+  (doc/test.rst); pin-order tables held by `[[rebuilt]]`.
 - Own checks, each with a fault case that must fail; `make own-checks` runs
   all of them and names each one that fails.
 
 Open:
 
-- The packer change (1169693) is not laid out or signed off at the top. The
-  layout, timing and sign-off figures in this file are of the RTL before it
-  (r33). In r35 the top's ECO rerouted 842 nets, and detailed routing then
-  stayed at one to three TopMetal1 spacing misses over `u_out_buf` (a wire
-  1.58 um from a VSS strap, rule 1.64 um, off the track grid) through 64
-  iterations. Giving the ECO the first route's layer adjustments changed
-  nothing (reverted), and limiting its layers to Metal5 is refused by the
-  router. Routing the stuck nets again made it worse, and keeping signals off
-  TopMetal1 over the macro congests global route (140 overflows). The
-  partition's sign-off passed in the same run. The gate-level bench runs of
-  1169693 have not run.
-- The top's setup margin over its goal is small: +0.109 ns at sign-off and
-  +0.075 ns in flat timing, on `u_part0`'s `scan_out[1]` to its port in `func`
-  (a 4.2 ns output budget). That pin met setup with 1.21 ns of slew on the
-  partition's `sg13g2_buf_1`, driving about 0.2 pF to a repeater 700 um away.
-  2a9d16b lets the ECO buffer such outputs at the pin (under 0.3 ns of slack,
-  over 0.5 ns of slew). Test build t34 (r33's build rerun from the top's ECO
-  at 2a9d16b, [runs/t34_partition_outputs.rst](runs/t34_partition_outputs.rst))
-  buffered three outputs and gave SIGNOFF PASS at both levels with all 17 own
-  checks: top setup +0.220 ns (now the band pointer into the packer), flat
-  setup +0.158 ns, hold unchanged. No fresh-clone `make signoff` of that
-  commit has run yet, so these figures are not a release.
+- The release run r37 of d5a0335 (`make signoff` in a fresh clone, then
+  `--release` at both levels) has not finished, so release 1.0 below is still
+  the latest release.
+- The top's hold margin at the fast corner is small: +0.007 ns at sign-off
+  (`u_part1`'s `cfg_rdata[9]` into `u_cfg_band1`, read through the
+  partition's timing view) and +0.033 ns in flat timing. The ECO repairs hold
+  only below 0 ns and read 0.000 ns after its last round.
 - The strip droop figure rests on a resistive model with no supply
   capacitance and no package; it is an estimate.
 - The flow's final report counts antenna diodes as fanout, and sign-off does
   not. r20b and r21 read one driver over the limit of 8 there; r22c and later
   list none.
 - Mutant survivors that no run at the ports can show, listed with their
-  reasons in r26: in r33's top draws `bist_seq.v:122` and `reg_bridge.v:183`
-  ("all") and `packer.v:312` and `cluster_find.v:94` ("control"). On the RTL
-  of 1169693 the top's draws leave `bist_seq.v:122`, `packer.v:336` (the same
-  line, moved) and `cluster_find.v:94`.
+  reasons in r26. r36's top draws leave `bist_seq.v:122` ("all") and
+  `packer.v:336` and `cluster_find.v:94` ("control"). r33's draws, on the RTL
+  before 1169693, had also left `reg_bridge.v:183`.
 - No ATPG pattern set or fault coverage figure is produced (doc/test.rst).
 
 ## Release 1.0
@@ -173,12 +167,10 @@ Verilator; Icarus Verilog; KLayout; and the IHP SG13G2 kit in `$PDK_ROOT`.
 Outputs go to `build/`. `NUM_CORES` sets the thread count of the flow (8 by
 default) and `SIGNOFF_THREADS` that of the sign-off runs (4). The flow repeats
 exactly at a fixed thread count (r28's ECO rounds also read the same figures at 6 and 8 threads). A whole
-`make -j2 -k signoff NUM_CORES=7 SIGNOFF_THREADS=3` took 2 h 42 min in r33 on a
-15-core machine: the partition flow 18 minutes, the top's flow 1 h 47 min
-(detailed routing done 21 minutes after the top's flow began, the ECO 48
-minutes later, the GDS 39 minutes after that), and the top's sign-off and the
-own checks about 35 minutes after the top's GDS. In r32 the same command took
-2 h 37 min. r25 had taken 308 minutes on the
+`make -j2 -k signoff NUM_CORES=7 SIGNOFF_THREADS=3` took 1 h 37 min in r36 on a
+15-core machine, of which the top's ECO took 7 minutes. Before the TopMetal1
+track change the ECO took about 48 minutes, and the same command
+2 h 42 min in r33. r25 had taken 308 minutes on the
 floorplan before the ADC strip.
 
 ## Tests
