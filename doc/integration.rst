@@ -9,16 +9,23 @@ places ``zsd_top``, feeds its TopMetal2 supply pins at the die edges, and puts t
 bias generator, the bandgap and the calibration DACs into the free notch at its
 lower left, next to the bias-code pins.
 
-Figures carry the run they come from. r33 (``runs/r33_release.rst``) is the
-release run of 1.0: ``make signoff`` in one piece from a fresh clone of 1a604ca,
-and it wrote the hand-off views named below. The partition's sign-off figures in
-r33 equal those recorded since r25 (the top's own figures and the clock trims
-changed, the partition's build did not).
+Figures carry the run they come from. r36 (``runs/r36_topmetal1_tracks.rst``)
+ran ``make signoff`` in one piece from a fresh clone of 353b874, which carries the
+packer's header hold (1169693) and the TopMetal1 routing tracks at 3.28 um, and
+it wrote the hand-off views named below. The partition's netlist is the same as
+in r33, but the new tracks changed its routing, so its other views differ
+slightly from r33's.
 
-In r33 sign-off passes at both levels, also with ``--release``, and all of the
-project's own checks pass, flat timing across both levels among them. Where a
-figure below differs from the earlier run r32 (``runs/r32_fresh_clone.rst``),
-the change comes from the partitions' clock trims of 1a604ca.
+In r36 the partition signs off, also with ``--release``. At the top every check
+but ``record`` passed. ``record`` failed on two recorded figures that the header
+hold and the new tracks had moved by more than 2%, the cells after synthesis
+(6,863 against 6,657) and the wire length (2.277 m against 2.337 m).
+``signoff run signoff/zsd_top.toml --record`` on the same build then wrote r36's
+figures and gave ``SIGNOFF PASS zsd_top``. All 17 of the project's own checks
+pass, flat timing across both levels among them. Where a figure below differs
+from the release run of 1.0, r33 (``runs/r33_release.rst``), the change comes
+from the header hold, the new tracks or the partition output buffers that the
+top's ECO places since 2a9d16b.
 
 Hand-off views
 --------------
@@ -26,7 +33,7 @@ Hand-off views
 ``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
 together with a ``MANIFEST`` of their sizes and sha256 sums. All views come from
 the level's final database, after fill. The views, the manifest and the SDC
-references named below are r33's.
+references named below are r36's.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +74,13 @@ SRAMs.
 The SDC of each mode is the level's constraint file read with ``SIGNOFF_MODE`` set
 to that mode, on the final database with the slow and fast SPEF loaded. Each port
 budget therefore carries a ``-reference_pin`` on the clock pin of the register
-nearest the mean clock arrival of the level's own registers (at the top in r33,
-``u_out_stage.head[0]`` for ``core_clk`` and ``u_ahb_slave.bias_code1[7]``
-for ``fab_clk``; in the partition ``u_common_mode.g_slot[0]``). ``func`` and
-``bist`` time the same paths, and their two files are identical (same sha256 in
-r33's ``MANIFEST``, ``runs/r33_manifest.txt``).
+nearest the mean clock arrival of the level's own registers. In r36 these are
+``u_packer.fifo_word[6][17]`` for ``core_clk`` and
+``u_ahb_slave.bias_code0[3]`` for ``fab_clk`` at the top, and
+``u_event_fifo.g_entry[1].g_chunk[0].amplitudes[49]`` in the partition.
+``func`` and ``bist`` time the same paths, and their two files are identical.
+r36's ``MANIFEST`` gives them the same sha256 at both levels
+(``runs/r36_manifest.txt``).
 ``write_sdc.tcl`` stops if a mode's file has the wrong clocks or the wrong
 ``test_mode`` case.
 
@@ -122,26 +131,26 @@ strip).
 
    * - Item
      - Size or position (um)
-   * - ``zsd_top`` die (r33)
+   * - ``zsd_top`` die (r36)
      - 5,690.2 x 1,150.14
-   * - Notch at the lower left (r33)
+   * - Notch at the lower left (r36)
      - 1,138.04 x 230.028
-   * - ``zsd_part`` (r33)
+   * - ``zsd_part`` (r36)
      - 1,286 x 893
-   * - Partitions' lower edge (r33)
+   * - Partitions' lower edge (r36)
      - y = 240.24
-   * - ADC strip, one row (r33)
+   * - ADC strip, one row (r36)
      - y = 1,137.78 to 1,141.56, x = 10.08 to 5,214.24
 
 The strip made the die 12.1 um taller than in r27 (5,690.2 x 1,138.04 um), and the
-notch and the partitions moved up with it. The top places 11,076 cells of
-213,266 um2 in r33 (standard cells and antenna diodes), the 520 strip buffers
+notch and the partitions moved up with it. The top places 10,863 cells of
+211,327 um2 in r36 (standard cells and antenna diodes), the 520 strip buffers
 among them.
 
 The notch holds no cells, no wires and no pins of the block. In the top's database
 it is under a hard placement blockage and routing obstructions on every layer.
 The bias-code pins stand on the notch's right edge, just outside it, and the
-notch's top edge carries no pins (r33).
+notch's top edge carries no pins (r36).
 
 The die stays a rectangle in DEF and in the LEF's ``SIZE``. The LEF shows the L
 in two ways, with ``ABSTRACT_NOTCH = 5`` in the top's configuration:
@@ -153,7 +162,7 @@ in two ways, with ``ABSTRACT_NOTCH = 5`` in the top's configuration:
   ``abstract.tcl`` cuts each obstruction to the L afterwards. It stops if a pin
   reaches into the notch.
 
-r33's hand-off LEF, read back after the run, has ``SIZE 5690.2 BY 1150.14``. Its
+r36's hand-off LEF, read back after the run, has ``SIZE 5690.2 BY 1150.14``. Its
 ``OVERLAP`` shapes and its obstructions on all seven layers, Metal1 to TopMetal2,
 are the two rectangles from (0, 230.028) to (5,690.2, 1,150.14) and from
 (1,138.04, 0) to (5,690.2, 230.028) um, and none of the 889 rectangles of its 779
@@ -180,9 +189,9 @@ pin at each die edge that it reaches. The lines below the notch's top edge start
 
 Two lines of 2.5 um run the full width of the die over the ADC strip, ``VSS``
 centred at 1,137.78 um and ``VDD`` at 1,142.28 um, and end in 2 x 2.5 um pins at
-both edges (r33). The ADC row's TopMetal1 straps rise to these two lines, and
+both edges (r36). The ADC row's TopMetal1 straps rise to these two lines, and
 so do 15 straps of the right column (specification, ADC strip). With them the
-top has 16 pins for each supply on the left edge and 20 on the right edge (r33,
+top has 16 pins for each supply on the left edge and 20 on the right edge (r36,
 against 15 and 19 in r27).
 
 The chip connects its TopMetal2 at these pins and should feed all of them, the
@@ -190,7 +199,7 @@ two strip lines at both ends included, because the IR figures below assume each
 pin at the supply voltage. TopMetal1 straps take the rails of the top's cells up
 to the grid, and the grid reaches the partitions through vias onto their
 TopMetal1 straps. Sign-off's ``grid`` and ``lvs`` checks find every supply
-shape of the top connected in r33, the ADC row's included.
+shape of the top connected in r36, the ADC row's included.
 
 The partition's supply pins are TopMetal1 straps, 3.2 um wide at a 60 um pitch,
 which run across it from the bottom to the top edge. Its Metal1 rails also end at
@@ -212,26 +221,28 @@ scalar values.
      - ``VDD`` drop
      - ``VSS`` drop
      - Limit
-   * - ``zsd_part`` (r33, estimate)
+   * - ``zsd_part`` (r36, estimate)
      - its 63 TopMetal1 pin shapes for each supply
      - 0.050% (0.60 mV)
-     - 0.042% (0.50 mV)
+     - 0.0415% (0.498 mV)
      - 1%
-   * - ``zsd_top`` (r33, estimate)
+   * - ``zsd_top`` (r36, estimate)
      - its 56 TopMetal2 pin shapes for each supply
-     - 0.391% (4.69 mV)
-     - 0.177% (2.13 mV)
+     - 0.254% (3.04 mV)
+     - 0.169% (2.03 mV)
      - 1%
 
-The worst drop at the top is at the foot of the right column, at a clock leaf
-buffer near (5,230, 11) um for ``VDD`` and a band subtree buffer near
-(5,326, 22) um for ``VSS`` (r33; r27 read 0.168% at (5,226, 238) um). For the
-strip alone, with every ADC bit toggling each cycle, the specification
-estimates a static drop of about 2.9 mV (0.24%) on its two lines. When one beat
-edge switches all 520 strip buffers at once, ``make strip-droop`` estimates at
-most 25.3% of droop at slow for under 400 ps and 60 ps more delay in the strip
-buffers, on a resistive model with no supply capacitance (specification, ADC
-strip). Only the strip's own cells sit on its rails.
+The worst ``VDD`` drop at the top is at a core clock leaf buffer near
+(5,679, 458) um, at the right edge of the right column, and the worst ``VSS``
+drop at a fabric clock tree buffer near (5,331, 23) um, at the foot of the
+column (r36). In r33 both lay at the foot of the column, and r27 read 0.168%
+at (5,226, 238) um. For the strip alone, with every ADC bit toggling each
+cycle, the specification estimates a static drop of about 2.9 mV (0.24%) on its
+two lines. When one beat edge switches all 520 strip buffers at once,
+``make strip-droop`` estimates at most 25.3% of droop at slow for under 400 ps
+and 60 ps more delay in the strip buffers, on a resistive model with no supply
+capacitance (specification, ADC strip). Only the strip's own cells sit on its
+rails.
 
 Workload power is taken on the bench's ``workload`` test in ``func`` at the typical
 corner. The activity comes from a simulation without cell delays and leaves out
@@ -243,12 +254,12 @@ glitch power.
    * - Level
      - Power (mW)
      - Contents
-   * - ``zsd_part`` (r33, estimate)
+   * - ``zsd_part`` (r36, estimate)
      - 23.51
-     - clock 11.46, registers 10.43, logic 1.55, the two banks 0.08
-   * - ``zsd_top`` (r33, estimate)
-     - 114.6
-     - clock 9.29, registers 7.74, logic 1.47, and 96.07 for the four partitions
+     - clock 11.46, registers 10.42, logic 1.55, the two banks 0.08
+   * - ``zsd_top`` (r36, estimate)
+     - 115.0
+     - clock 9.55, registers 7.94, logic 1.41, and 96.07 for the four partitions
        (at 23.51 mW each, from the partition's run) and the two SRAMs
 
 Clocks and resets
@@ -258,7 +269,7 @@ Clocks
 ~~~~~~
 
 The clock ports are on the right edge of the top, next to the column logic, and
-each drives a ``sg13g2_buf_4`` at its pin (r33). Two clock muxes in the right
+each drives a ``sg13g2_buf_4`` at its pin (r36). Two clock muxes in the right
 column start the core and the fabric tree. ``test_mode`` selects ``scan_clk`` on
 both. The partition has one clock port, ``clk``, on its bottom edge, which the
 top's core tree drives so that the partition's registers lead the top's by about
@@ -268,7 +279,7 @@ top's core tree drives so that the partition's registers lead the top's by about
    :header-rows: 1
 
    * - Port
-     - Position (r33)
+     - Position (r36)
      - Period
      - Modes
    * - ``core_clk``
@@ -294,7 +305,8 @@ cell on the port. The mean and the port skew come from sign-off's ``clocks``
 check, with the ``sg13g2_buf_4`` driver of the SDC on every input. The port skew
 is the largest distance of a port register's clock arrival from the mean, over
 the registers next to the ports (all registers for ``scan_clk``). All figures
-are r33's, from its hand-off views and its sign-off at each level.
+are r36's, from its hand-off views and its sign-off at each level. The view's
+insertion is given to the four decimals that the view carries.
 
 .. list-table::
    :header-rows: 1
@@ -307,33 +319,33 @@ are r33's, from its hand-off views and its sign-off at each level.
      - Skew limit (ns)
    * - ``core_clk``
      - slow, typ, fast
-     - 5.226, 3.329, 2.245
-     - 5.261, 3.349, 2.303
-     - 0.105, 0.072, 0.054 (105 registers)
+     - 5.1455, 3.2847, 2.2196
+     - 5.179, 3.304, 2.274
+     - 0.086, 0.061, 0.045 (107 registers)
      - 0.5
    * - ``fab_clk``
      - slow, typ, fast
-     - 5.232, 3.274, 2.190
-     - 5.268, 3.295, 2.219
-     - 0.017, 0.013, 0.013 (148 registers)
+     - 5.2089, 3.2658, 2.1971
+     - 5.246, 3.287, 2.225
+     - 0.017, 0.010, 0.007 (148 registers)
      - 0.75
    * - ``scan_clk``
      - slow, typ, fast
      - none
-     - 5.275, 3.351, 2.301
-     - 0.273, 0.198, 0.153 (1,676 registers)
+     - 5.212, 3.317, 2.280
+     - 0.285, 0.211, 0.157 (1,717 registers)
      - 1.2
    * - partition ``clk`` on ``core_clk``
      - slow, typ, fast
-     - 1.702, 1.116, 0.773
-     - 2.036, 1.291, 0.879
-     - 0.139, 0.098, 0.069 (280 registers)
+     - 1.7013, 1.1150, 0.7720
+     - 2.036, 1.290, 0.877
+     - 0.145, 0.101, 0.071 (280 registers)
      - 0.5
    * - partition ``clk`` on ``scan_clk``
      - slow, typ, fast
      - none
-     - 2.036, 1.291, 0.879
-     - 0.151, 0.105, 0.074 (5,323 registers)
+     - 2.036, 1.290, 0.877
+     - 0.156, 0.108, 0.076 (5,323 registers)
      - 1.2
 
 The port budgets below count from the register nearest the mean. The chip's
@@ -448,10 +460,13 @@ AHB-Lite budget in the SDC, since they change only on a bus write. In ``func`` a
 ``core_rst_n`` has no budget and is bounded to one core period from the pin to
 its synchronizers.
 
-In r33 the tightest output at the top is ``scan_out[1]``, from ``u_part0``'s
-``scan_out[1]``, with +0.109 ns of setup at slow against its 4.2 ns, which is also
-the top's worst setup slack. Its worst hold slack is +0.065 ns at fast, from
-``ahb_hwdata[6]`` (r33 sign-off).
+In r36 the tightest output at the top is ``scan_out[7]``, from ``u_part1``'s
+``scan_out[1]``, with +0.222 ns of setup at slow against its 4.2 ns, which is also
+the top's worst setup slack. Its worst hold slack is +0.007 ns at fast, from
+``u_part1``'s ``cfg_rdata[9]`` to ``u_cfg_band1.q[9]`` (r36 sign-off). The
+margin is small because the top's ECO repairs hold only where it is negative.
+Flat timing, with the partition's netlist in place of its view, finds no hold
+slack below +0.034 ns at fast in ``func``.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -504,13 +519,14 @@ registers, and flat timing checks the sum across both levels.
 The shares and the far-end registers are listed in the specification (Partition
 ports), and the derivation stands beside the budgets in
 ``constraints/zsd_part.sdc``. ``part_id`` is tied at the top and ``test_mode`` is
-static in each mode, and their budgets do not bind. In r33 flat timing across
-both levels meets setup (+0.075 ns at slow, on ``u_part0``'s ``scan_out[1]`` to
-the port) and hold (+0.120 ns at slow, +0.037 ns at fast) in every mode. The
+static in each mode, and their budgets do not bind. In r36 flat timing across
+both levels meets setup in every mode, with +0.125 ns at slow on ``u_part1``'s
+``scan_out[1]`` to ``scan_out[7]``. It meets hold with +0.123 ns at slow, and at
+fast with +0.034 ns in ``func`` and ``bist`` and +0.033 ns in ``shift``. The
 clock window over the registers at both ends of the partition ports and the
-packer's read registers is 0.916 ns at slow across all four partitions (limit
-1.0 ns; 0.910, 0.835, 0.740 and 0.666 ns partition by partition), and the
-window over all registers in ``shift`` is 0.927 ns (limit 1.2 ns). In r32,
+packer's read registers is 0.907 ns at slow across all four partitions (limit
+1.0 ns), and 0.813, 0.860, 0.832 and 0.628 ns partition by partition. The
+window over all registers in ``shift`` is 0.917 ns (limit 1.2 ns). In r32,
 before the trims of 1a604ca could pick a ``sg13g2_buf_4`` driver, the port
 window was 1.030 ns, with ``u_part1``'s clock lead at 0.642 ns against 0.5 ns
 (``runs/r32_fresh_clone.rst``, ``runs/r33_release.rst``).
@@ -521,7 +537,7 @@ Pin order
 The tables below are generated by ``scripts/pin_order.py`` from each level's final
 DEF (``build/<level>/pins.csv``). Both tables were generated from earlier builds
 (the top's from r28, the partition's from r25), and sign-off's ``rebuilt`` check
-found them equal to r33's at both levels. They list each pin shape that lies
+found them equal to r36's at both levels. They list each pin shape that lies
 on an edge of the outline, edge by edge: bottom, right, top and left, then the
 notch's top and right edges at the top level. Along the bottom and top edges the
 pins are in order of increasing x, along the left and right edges in order of
@@ -535,7 +551,7 @@ only the end pin is listed. The script stops on a pin shape that lies on no edge
 
    * - Level
      - Edge
-     - Pins (r33)
+     - Pins (r36)
      - Layer
      - Span (um)
    * - ``zsd_top``
@@ -595,10 +611,10 @@ only the end pin is listed. The script stops on a pin shape that lies on no edge
      - Metal1
      - 
 
-.. csv-table:: ``zsd_top`` pins (r33)
+.. csv-table:: ``zsd_top`` pins (r36)
    :file: pins/zsd_top.csv
    :header-rows: 1
 
-.. csv-table:: ``zsd_part`` pins (r33)
+.. csv-table:: ``zsd_part`` pins (r36)
    :file: pins/zsd_part.csv
    :header-rows: 1

@@ -8,8 +8,10 @@ software starts and reads over AHB-Lite. Ports and registers are defined in
 doc/interface.rst, and the modes and clocks in doc/spec.rst (Levels and modes,
 Clocks).
 
-The build figures come from run r33 (runs/r33_release.rst), the release run of
-1.0: ``make signoff`` in one piece from a fresh clone of 1a604ca, at both levels. A figure computed from the RTL is marked as such.
+The build figures come from run r36 (runs/r36_topmetal1_tracks.rst),
+``make signoff`` in one piece from a fresh clone of 353b874 at both levels, with
+the packer's header hold laid out. A figure computed from the RTL is marked as
+such.
 
 Scan
 ----
@@ -29,8 +31,9 @@ stage (doc/spec.rst, Scan).
 
 The partition has 6 chains on its single clock ``clk`` (``SCAN_DOMAINS = clk``).
 The top has 6 chains of its own, numbered from 24 (``SCAN_FIRST = 24``) in the
-order of ``SCAN_DOMAINS = core_clk fab_clk``. Its 1,509 core-domain flops get 5
-chains and its 167 fabric-domain flops one, so the fabric chain is always bit 29.
+order of ``SCAN_DOMAINS = core_clk fab_clk``. Its 1,550 core-domain flops get 5
+chains and its 167 fabric-domain flops one (r36), so the fabric chain is always
+bit 29.
 Chain k of partition p is wired to top bit 6p + k. Chains stay inside their level
 and functional clock domain.
 
@@ -166,35 +169,35 @@ and functional clock domain.
      - ``zsd_top``
      - 
      - core
-     - 301
+     - 310
    * - 25
      - ``zsd_top``
      - 
      - core
-     - 302
+     - 309
    * - 26
      - ``zsd_top``
      - 
      - core
-     - 301
+     - 310
    * - 27
      - ``zsd_top``
      - 
      - core
-     - 303
+     - 309
    * - 28
      - ``zsd_top``
      - 
      - core
-     - 302
+     - 312
    * - 29
      - ``zsd_top``
      - 
      - fabric
      - 167
 
-Each partition holds 5,323 scan flops, the top's own chains 1,676 (r33),
-and the whole top 22,968. The lengths are taken from the stitch reports of the
+Each partition holds 5,323 scan flops, the top's own chains 1,717 (r36),
+and the whole top 23,009. The lengths are taken from the stitch reports of the
 two builds, traced again through the final netlists, and measured by shifting in
 ``make scan-shift-part`` and ``make scan-shift-top``. All three agree, and no
 chain inverts. The partition's chains of 887 and 888 flops set the pattern
@@ -274,10 +277,10 @@ chain.
      - Source
    * - Longest chain (bits 2, 8, 14 and 20)
      - 888 flops
-     - r33 partition netlist
+     - r36 partition netlist
    * - Shift cycles a pattern
      - 888
-     - r33
+     - r36
    * - Shift time a pattern, at 40 ns
      - 35.52 us
      - computed
@@ -291,11 +294,12 @@ chain.
 The ``shift`` constraints assume a tester that drives all inputs and samples
 all outputs 20 ns into the cycle, the resets included. At the top these budgets
 count from the scan clock at a register near the mean arrival, not from the
-``scan_clk`` pin. The mean arrival at the top's registers is 5.28 ns after the
-pin at slow and 2.30 ns at fast in r33's sign-off. Inputs must therefore change within the first 20 ns after the
-clock reaches that register, and outputs are stable from 20 ns after it until the
-next edge. ``shift`` sets only ``test_mode`` by case analysis and leaves
-``scan_en`` free, so the capture paths are timed on ``scan_clk`` as well.
+``scan_clk`` pin. The mean arrival at the top's registers is 5.21 ns after the
+pin at slow and 2.28 ns at fast in r36's sign-off. Inputs must therefore change
+within the first 20 ns after the clock reaches that register, and outputs are
+stable from 20 ns after it until the next edge. ``shift`` sets only
+``test_mode`` by case analysis and leaves ``scan_en`` free, so the capture paths
+are timed on ``scan_clk`` as well.
 
 The scan clock shares the functional trees. In ``shift`` the fabric tree is built
 up with delay cells at the output of ``u_fab_clk_mux`` to the core tree's
@@ -347,7 +351,7 @@ shift and in capture. Their contents are lost, and their read data is not known
 to a pattern unless the macros are modelled. The logic that feeds only the macro
 inputs is observed through the memory test and the functional tests, not through
 scan. The latches of the clock gates and the two clock muxes are also outside the
-chains. Every other sequential cell in the final netlists of r33 is a scan flop
+chains. Every other sequential cell in the final netlists of r36 is a scan flop
 on a chain.
 
 Patterns and coverage
@@ -387,23 +391,24 @@ from sign-off and flat timing. No capture is simulated.
      - Run
    * - ``make scan-shift-part``
      - pass, 6 chains, 5,323 flops, traced and measured lengths equal
-     - own checks of r33
+     - own checks of r36
    * - ``make scan-shift-top``
-     - pass, 30 chains, 22,968 flops, traced and measured lengths equal
-     - own checks of r33
+     - pass, 30 chains, 23,009 flops, traced and measured lengths equal
+     - own checks of r36
    * - ``make scan-shift-faults``
      - sees ``chain 2 does not shift``, as required
-     - own checks of r33
+     - own checks of r36
    * - Sign-off ``slack`` in ``shift``, top
-     - setup +6.408 ns at slow (``scan_en`` to ``u_part3/scan_en``), hold
-       +0.067 ns at fast
-     - r33
+     - setup +6.349 ns at slow (``scan_en`` to ``u_part3/scan_en``), hold
+       +0.007 ns at fast (``u_part1/cfg_rdata[9]`` to ``u_cfg_band1.q[9]``)
+     - r36
    * - Sign-off ``slack`` in ``shift``, partition
-     - setup +7.318 ns at slow, hold +0.037 ns at fast
-     - r33
+     - setup +7.328 ns at slow, hold +0.042 ns at fast
+     - r36
    * - ``make flat-timing``, ``shift``
-     - shift window 0.927 ns at slow against 1.2 ns, hold +0.037 ns
-     - r33 (0.915 ns in r27, 1.608 ns in r28 and r30, 1.041 ns in r32)
+     - shift window 0.917 ns at slow against 1.2 ns, hold +0.033 ns at fast
+     - r36 (0.915 ns in r27, 1.608 ns in r28 and r30, 1.041 ns in r32,
+       0.927 ns in r33)
 
 Memory test
 -----------
@@ -659,11 +664,12 @@ These figures are computed from the RTL. The limit is 20,000 cycles
 (doc/interface.rst, Memory test).
 
 The testbench counts from the start of the ``BIST_CONTROL`` write on the bus, which
-reaches ``bist_seq`` about 8 core cycles later through the bridge. In r27 it saw
-``trig_ready`` rise 10,258.2 and 10,258.4 cycles after that point, and first read
-``DONE`` by polling 10,282 cycles after it (10,283 to 10,286 in
-``+test=bist_fault``). The gate-level runs of both levels read 10,258.2 to
-10,258.6 cycles for ``trig_ready`` and the same polling figures.
+reaches ``bist_seq`` about 8 core cycles later through the bridge. In r36's
+sign-off it saw ``trig_ready`` rise 10,258.2 and 10,258.4 cycles after that
+point, and first read ``DONE`` by polling 10,282 cycles after it (10,283 to
+10,286 in ``+test=bist_fault``), as in r27. The gate-level runs of both levels
+read 10,258.2 to 10,258.6 cycles for ``trig_ready`` and the same polling
+figures.
 
 Verification
 ~~~~~~~~~~~~
@@ -702,19 +708,19 @@ runs the memory test alone.
    * - ``+test=bist``
      - RTL
      - pass, ``FAIL`` = 0 on all 10 memories
-     - r33 sign-off ``bench``, CI
+     - r36 sign-off ``bench``, CI
    * - ``+test=bist_fault +sram_fault``
      - RTL with tb/models
      - pass, ``FAIL`` = 0x3FF, 0x3FF, 0
-     - r26, r33 sign-off ``bench``
+     - r26, r36 sign-off ``bench``
    * - both runs, gate level
      - top synthesized and final netlists with the partitions in RTL
      - pass from three random start states and from all ones
-     - r33 sign-off ``gatesim``
+     - r36 sign-off ``gatesim``
    * - both runs, gate level
      - partition synthesized and final netlists in all four instances, top in RTL
      - pass from the same four starts
-     - r33 sign-off ``gatesim``
+     - r36 sign-off ``gatesim``
    * - mutants in ``march_engine``
      - RTL
      - the three that survived before r26 are caught by ``+test=bist_fault``
@@ -722,11 +728,12 @@ runs the memory test alone.
    * - ``make four-state``
      - RTL
      - ``BIST_STATUS`` reads 0x00000000 after reset, no unknown output
-     - own checks of r33
+     - own checks of r36
 
 r26 ran the gate-level runs on r24b's netlists, which equal r25's to the file.
 Two survivors in the memory test logic remain that no run at the ports can show
-(``bist_seq.v:122`` and ``bank_bist.v:24``, listed in r26).
+(``bist_seq.v:122`` and ``bank_bist.v:24``, listed in r26 and again in r36's
+sign-off).
 
 The memory test does not cover the macros' functional pins or the byte mask,
 since ``A_BIST_BM`` is tied to all ones. The functional paths are covered by the

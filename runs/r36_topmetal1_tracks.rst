@@ -29,8 +29,9 @@ track can carry a wire beside its neighbour's. The top's global-route
 adjustment for TopMetal1 goes from 0.5 to 0.28, which keeps the layer's
 capacity per micron (0.72 / 3.28 = 0.5 / 2.28). The partition routes only up
 to Metal5, but the router uses the TopMetal1 tracks for Metal5's wrong-way
-jogs, so the partition's routing changed too (its hand-off LEF differs in
-antenna areas, and its slow view's timing by a few picoseconds).
+jogs, so the partition's routing changed too. Against the partition built at
+5f6271f, its LEF differs in antenna areas and its slow view's arcs by a few
+picoseconds. Its netlist equals r33's.
 
 Before the fresh run, test build x39 took the top alone through the change,
 on the partition built at 5f6271f. Its global route read 34,686 TopMetal1
@@ -139,5 +140,7 @@ Not checked
 
 - The 2.28 um TopMetal1 tracks were not rerouted in this run for a direct
   comparison on the same partition. x39 and r36 differ in the partition.
+- The top's ``--record`` sign-off on the same build drew other mutants and
+  read 28 of 30 in the "all" draw (``reg_bridge.v:183`` survived as in r33).
 - ``+test=spacing`` still cannot run at W = 8 (its spacing check expects the
   3-cycle trigger spacing of W = 16).

@@ -130,8 +130,8 @@ Open:
   list none.
 - Mutant survivors that no run at the ports can show, listed with their
   reasons in r26. r36's top draws leave `bist_seq.v:122` ("all") and
-  `packer.v:336` and `cluster_find.v:94` ("control"). r33's draws, on the RTL
-  before 1169693, had also left `reg_bridge.v:183`.
+  `packer.v:336` and `cluster_find.v:94` ("control"). The `--record` run on
+  the same build, and r33, also left `reg_bridge.v:183` ("all").
 - No ATPG pattern set or fault coverage figure is produced (doc/test.rst).
 
 ## Release 1.0
