@@ -122,7 +122,10 @@ partition's insertion delay.
 Global routing keeps Metal2 light (adjustment 0.65, Metal3 0.5, 0.15 above),
 since crowding there slows detailed routing most. Signals use Metal2 to Metal5
 in the partition and up to TopMetal1 at the top. The tracks are those of the
-floorplan. Once the global routes exist, design and timing are repaired once
+floorplan. TopMetal1's tracks stand 3.28 um apart, its width plus spacing,
+because at the technology LEF's pitch of 2.28 um neighbouring wires break the
+spacing rule (r36), and the top's adjustment of 0.28 on it keeps the capacity
+that 0.5 gave on the old tracks. Once the global routes exist, design and timing are repaired once
 more against their parasitics, because the placement estimate reads long nets
 too short. Antennas are repaired next (`repair_antennas -iterations 5
 -ratio_margin 30`). Detailed routing runs on 8 threads and is followed by up to
@@ -475,8 +478,9 @@ We fixed both in the floorplan scripts:
   the gaps between their supply bars gave 370 router markers.
 - The right-edge pins start at 30 um, beside the column logic.
 - The partition's interface pins start at x = 1,130 um at a 0.96 um pitch.
-- TopMetal1 is adjusted by 0.5 at the top. At 0.15 the router left 200
-  TopMetal1 markers over `u_out_buf`.
+- TopMetal1 is adjusted by 0.5 at the top (0.28 since its tracks stand
+  3.28 um apart, r36). At 0.15 the router left 200 TopMetal1 markers over
+  `u_out_buf`.
 
 | Global route | Overflow | Metal2 | Metal3 | Metal4 | Metal5 | TopMetal1 | Wire length (um) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
